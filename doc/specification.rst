@@ -1,0 +1,362 @@
+kahala-demap specification
+==========================
+
+kahala-demap is the soft demapper of the NR handset modem for two PDSCH carriers in dual connectivity.
+It equalizes each resource element (RE) delivered by the FFT with per-PRB-pair 2x2 MMSE weights, computes SINR-scaled max-log LLRs, descrambles them, undoes the rate-matching bit interleaver and writes every code block into eight shared soft-bit banks.
+Complete code blocks leave through one decoder queue in completion order.
+
+The block is one flat level, ``kahala_demap``, implemented in ASAP7 at a 1.1 GHz core clock (SS, 0.63 V, 100 C) with about 50,000 cells and ten ``fakeram_256x128`` macros.
+Ports, registers and the outcome of colliding requests are given in the interface specification (doc/interface.rst).
+
+Carriers
+--------
+
+===========  ============  ===========  =======  ==========  ===================
+Carrier      Subcarriers   PRBs (max)   Clock    Period      Weight rows (max)
+===========  ============  ===========  =======  ==========  ===================
+A            30 kHz        273          carA     1,818 ps    137
+B            15 kHz        270          carB     3,636 ps    135
+===========  ============  ===========  =======  ==========  ===================
+
+Each carrier carries one or two layers from two receive antennas, with QPSK, 16QAM, 64QAM or 256QAM.
+Each carrier demaps one layer-symbol per cycle of its own clock, which is three times its peak allocation.
+The FFT delivers each OFDM symbol in a burst, and the RE FIFO absorbs it.
+
+Data flow
+---------
+
+Each carrier has its own pipeline on its own clock.
+The stages below are in order, and each passes a stream of items under valid/ready flow control.
+
+1. RE input FIFO (``kd_re_fifo``), written on core, read on the carrier clock.
+2. Equalizer (``kd_equalizer``) with the weight fetch, on the carrier clock.
+   The weight port, the row-valid bits and both weight SRAMs are in ``kd_weight_ctrl`` on core.
+3. Demapper (``kd_demapper``), carrier clock.
+4. Descrambler (``kd_descrambler``), carrier clock.
+5. Deinterleave staging (``kd_staging``), carrier clock, with a staging FIFO that crosses to core.
+6. Bank controller (``kd_bank_ctrl``), core. It owns the eight soft-bit banks, the page allocator and the block descriptors.
+7. Code-block arbiter (``kd_cb_arbiter``), core.
+8. Drain (``kd_drain``), core, with the output buffer that drives the decoder queue.
+
+The APB4 register file (``kd_apb_regs``) holds the configuration and status, and ``kd_clock_reset`` holds the carrier clock gates and the domain resets.
+
+RE input FIFO
+~~~~~~~~~~~~~
+
+The west port is registered at the pins.
+An RE tagged DMRS is dropped at the write side, unless it carries the first-of-slot or last-of-slot flag.
+Such an RE is stored as a marker, which carries its flags through the pipeline and produces no layer-symbol.
+This keeps the slot boundaries when a slot starts or ends in a DMRS symbol.
+
+The FIFO holds eight entries of 80 bits in flip-flops.
+Its pointers are binary and cross between core and the carrier clock over timed single-cycle paths.
+The ready output is registered, so it is computed with one entry in reserve.
+
+After any reset the carrier is outside a slot.
+The write side then accepts and discards REs until one carries the first-of-slot flag.
+A discarded RE with the last-of-slot flag still ends its slot's weights (see Weights).
+
+Equalizer
+~~~~~~~~~
+
+An RE with one layer produces one layer-symbol, and an RE with two layers produces two, layer 0 first.
+The equalizer holds the RE for one carrier cycle per layer.
+It takes the weight row of the RE's PRB pair (row = PRB index / 2, rounded down).
+
+The equalized symbol of layer l is
+
+.. math::
+
+   s_l = \mathrm{sat}_{16}\left( \left\lfloor \frac{w_{l0} y_0 + w_{l1} y_1}{2^{11}} \right\rfloor \right)
+
+with complex products in full precision.
+The antenna samples y0 and y1 are 16-bit signed I and Q, and the weights are 12-bit signed I and Q.
+The sum is at most 30 bits, the division is an arithmetic shift, and sat16 saturates each of I and Q to -32768 to 32767.
+The equalizer has ``EQ_CMULT`` complex multipliers (2 as built: one layer-symbol per carrier cycle).
+
+Weights are fetched ahead of need.
+The equalizer looks at the RE behind the one in process, requests its row when it differs from the row held, and keeps two rows (the current and the next), so a row change costs no cycle.
+An RE waits at the fetch until its row has been written for the current slot.
+
+Demapper
+~~~~~~~~
+
+Each layer-symbol gives Qm LLRs, where Qm is 2, 4, 6 or 8.
+LLR i uses the I part of the symbol when i is even and the Q part when i is odd, so bits 0, 2, 4 and 6 lie on I, as in the mapping of TS 38.211 section 5.1.
+With v the part in use, the distance term of level k = i / 2 is
+
+=====  ====================================
+Level  Term
+=====  ====================================
+0      d0 = v
+1      d1 = T1 - abs(v)
+2      d2 = T2 - abs(abs(v) - T1)
+3      d3 = T3 - abs(abs(abs(v) - T1) - T2)
+=====  ====================================
+
+The thresholds place the unit-power constellation at 4,096.
+
+==========  ======  ======  =====
+Modulation  T1      T2      T3
+==========  ======  ======  =====
+16QAM       2,591   --      --
+64QAM       2,528   1,264   --
+256QAM      2,513   1,257   628
+==========  ======  ======  =====
+
+Each LLR is the term multiplied by the layer's 16-bit unsigned SINR scale, shifted right by 12 (arithmetic, rounding down) and saturated to -127 to +127.
+A positive LLR favours bit 0.
+The range is symmetric, so the descrambler's negation never overflows.
+
+Descrambler
+~~~~~~~~~~~
+
+The scrambling sequence c(n) is the Gold sequence of TS 38.211 section 5.2.1 with Nc = 1600, started from the slot's c_init.
+LLR i of the slot's layer-symbol j is negated when c(j * Qm + i) is 1.
+The count n starts at the slot's first layer-symbol and runs across every code block of the slot.
+The 1,600-step advance at the slot start is a fixed GF(2) matrix applied to c_init, so it costs no cycle.
+
+Code blocks and the deinterleaver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot holds ``CB_COUNT`` code blocks.
+Block r has E_r = ``E_SMALL`` LLRs when r < ``N_SMALL`` and ``E_LARGE`` otherwise, as TS 38.212 section 5.4.2.1 gives them.
+Each E_r is a multiple of Qm, at least 2 and at most 10,240.
+Block r takes the next E_r / Qm layer-symbols of the slot.
+
+The staging undoes the bit interleaver of TS 38.212 section 5.4.2.2.
+With R = E / Qm, LLR i of the block's layer-symbol j goes to position p = i * R + j of the de-interleaved block.
+Position p lies in word p / 16 (lane p mod 16), and a block has ceil(E / 16) words.
+
+Each of the Qm interleaver rows fills its positions in order, one per layer-symbol.
+A row has a 16-lane accumulator for its current word, which is pushed when its lane 15 is written.
+Row i >= 1 usually starts inside a word whose lower lanes belong to the end of row i - 1, and those arrive only at the end of the block.
+That first partial word is kept in the row's head-fragment register.
+When R < 16 several rows can share one word.
+At the block's last layer-symbol every row's last word is merged with every fragment and accumulator that holds the same word, and the block's final word is padded with zeros.
+The merge happens in that same carrier cycle, so the next block starts on the next cycle.
+Every word is therefore written once and complete, in any order, and the last word pushed is marked as the block's last.
+
+Complete words cross to core through a 16-word staging FIFO, whose write side takes up to Qm words in one carrier cycle.
+Each entry carries the word, its index and the block's descriptor fields (code-block index, word count, page count, valid LLRs in the last word, slot parity).
+
+Layer-symbols that arrive after the slot's last code block is complete are discarded and counted.
+When a slot ends with a block partly filled, that block is dropped, its pages are returned and it is counted.
+
+Configuration per slot
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration of a carrier (modulation, layers, c_init, ``CB_COUNT``, ``E_SMALL``, ``E_LARGE`` and ``N_SMALL``) is held three times.
+Software writes the shadow set in the pclk domain and commits it.
+The commit copies the whole set into the committed set in core in one core cycle.
+The carrier copies the committed set into one of its two slot sets at the first-of-slot item, and that item and every later one of the slot carry the set's index (the slot parity).
+Every stage reads the set of the item that it holds, so the stages change modulation, c_init and block sizes exactly at the slot boundary, while the pipeline still holds the previous slot.
+A first-of-slot item waits at the equalizer while any item of the slot two back is still in the carrier's pipeline or staging, which happens only for slots of a few layer-symbols.
+
+Weights
+-------
+
+Each carrier has one weight SRAM of 256 rows, of which the carrier uses 137 (A) or 135 (B).
+A row holds the four 12-bit complex weights and the two 16-bit SINR scales of one PRB pair.
+Both weight SRAMs are clocked from the core tree through their own clock gates, so loads proceed whatever the carriers' state.
+
+A slot of weights does not fit twice, so the SRAM holds one slot.
+``kd_weight_ctrl`` keeps for each carrier one written-this-slot bit per row and a slot-open flag.
+
+================================  ==========================================================
+Event                             Action
+================================  ==========================================================
+Load with ``wl_first`` = 1        Held at the port while the carrier's slot is open.
+                                  Otherwise the row bits are cleared, the slot opens and
+                                  the row is written.
+Load with ``wl_first`` = 0        Written while the slot is open.
+                                  Accepted and discarded while it is closed.
+Last-of-slot item passes the      The slot closes and its row bits are cleared.
+fetch, or is discarded
+Carrier reset                     Row bits and the slot flag are kept. The slot closes only
+                                  if the reset cleared a last-of-slot RE from the FIFO or
+                                  from the pipeline ahead of the fetch.
+================================  ==========================================================
+
+Loads are taken in order at one port, so a held load also holds loads for the other carrier behind it.
+``wl_ready`` depends on core state alone and stays high through a carrier reset.
+Each SRAM has one port, and a read of the equalizer goes before a load.
+
+Soft-bit banks and pages
+------------------------
+
+The eight banks are ``fakeram_256x128`` macros (single port, no write mask, 218 ps access, typical-only Liberty).
+Word w of a block lives in bank w mod 8, so every interleaver row is striped across all banks and the drain visits them in rotation.
+A stripe is one row address in all eight banks (128 LLRs).
+Space is allocated in pages of two stripes (256 LLRs), 128 pages in all.
+Word w lies in page slot w / 16 of its block, at bank row 2 * page + (w / 8) mod 2.
+A block of 10,240 LLRs takes 40 pages.
+
+The bank controller holds four block descriptors.
+Each has the block's page map (40 entries of 7 bits with a valid bit each), its carrier, code-block index, word count, valid LLRs in the last word, slot parity and state (filling or complete).
+A page is taken from the free bitmap when the block first writes into it.
+
+A block is admitted at its first word.
+It reserves its own page count, ceil(E / 256), and, while the other carrier has no reservation, 40 pages more for the other carrier.
+A block that cannot reserve waits, and its carrier stalls.
+This leaves room for one filling block per carrier and one draining block, each of full size.
+
+Each bank takes one access per core cycle.
+A drain read goes first, and the two carriers' staging writes share what is left, carrier A first where both want one bank.
+The average load is one drain read plus 0.25 words from A and 0.125 from B over eight banks.
+
+Code-block queue and drain
+--------------------------
+
+A block is complete when its last-marked word has been written.
+The arbiter queues complete blocks in completion order, and when both carriers complete in one core cycle carrier A goes first.
+The drain reads the oldest complete block one word per core cycle, in word order.
+It returns each page to the free bitmap after reading its last word, and frees the descriptor after the block's last word.
+
+The read latency is three core cycles: the request register, the bank access with the eight-bank select into the east register, and the output register.
+``dq_ready`` drives the load enable of the output register directly.
+A registered copy of it drives only the drain's credit count, and the output buffer holds five words, so that reads in flight always have room.
+
+Clocks
+------
+
+============  ===================================  ==========  ====================
+Clock         Source                               Period      Relation
+============  ===================================  ==========  ====================
+core          port ``clk_core``                    909 ps      reference
+carA          gate on core, enabled every 2nd      1,818 ps    synchronous, timed
+carB          gate on core, enabled every 4th      3,636 ps    synchronous, timed
+pclk          port ``apb_pclk``                    10 ns       asynchronous
+scan          port ``clk_core`` in shift mode      10 ns       replaces core
+============  ===================================  ==========  ====================
+
+Each carrier clock is a branch of the core tree behind one integrated clock gate, placed in the carrier's region.
+A free-running two-bit counter on core enables carA's gate on every second cycle and carB's on every fourth.
+The gate enable is also ANDed with the carrier's activity: REs in its FIFO, items in its pipeline or staging, or a reset in progress.
+The counter is held at zero by ``rst_core_n``, which enables both gates on every core edge during reset.
+In shift mode ``test_mode`` opens every gate.
+
+Every path between core and a carrier is timed at one core period, with no multicycle exception and no false path.
+Values that cross are pointers, counters, toggles and held levels, so each side may sample at any of its edges.
+Crossings between pclk and core use two-flop synchronizers and held data, bounded by ``set_max_delay`` of 909 ps with ``set_false_path -hold``.
+
+Clock tree targets at SS, measured from ``clk_core``:
+
+==========  =====================================================  =======
+Tree        Insertion target                                        Cap
+==========  =====================================================  =======
+core        280 to 320 ps                                           350 ps
+carA, carB  within 40 ps of the core tree's mean at crossing flops  420 ps
+==========  =====================================================  =======
+
+Skew is at most 80 ps within each domain and between launch and capture flops of every core-carrier crossing.
+All ten macros hang on the core tree behind their own clock gates, balanced with the flops that talk to them.
+
+Resets
+------
+
+All resets are synchronous.
+
+==============================  ==============================================================
+Reset                           Effect
+==============================  ==============================================================
+``rst_core_n``                  Core, carA and carB. Every port of the block is idle, banks and
+                                weights are empty, and the committed configuration returns to
+                                its reset values.
+``apb_presetn``                 pclk domain only. The shadow registers return to their reset
+                                values. The committed configuration, traffic and carrier state
+                                are kept.
+Carrier soft reset (A or B)     That carrier's FIFO (both sides), pipeline, staging (both sides)
+                                and filling block, whose pages return. Complete blocks already
+                                queued still drain. Weights, committed configuration and the
+                                other carrier are kept.
+==============================  ==============================================================
+
+A carrier reset is generated in core from the synchronized ``SOFT_RESET`` bit.
+It lasts 12 core cycles, during which the carrier gate is open, and clears both sides of the carrier's FIFOs in the same core cycle.
+The carrier's ``re_x_ready`` is low during its reset, and after it the write side discards REs until the next first-of-slot.
+
+Test
+----
+
+The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by location after placement.
+In shift mode the core and carrier flops shift on ``clk_core`` through open gates, and the pclk flops shift on ``apb_pclk`` on chains of their own, so no chain mixes clocks and no lock-up latch is needed.
+Scan flops are ``SDFH*``, which have only QN, so chains invert.
+The scan ports stand in the RTL, with ``scan_out`` driven low until insertion.
+
+Floorplan
+---------
+
+The outline is a rectangle whose height is 1.5 times its width, sized for 52% utilization of cells and macros at the first synthesis.
+
+=============  ====================================================================
+Region         Contents
+=============  ====================================================================
+West edge      RE A pins in the north third, weight load in the middle, RE B in the
+               south third
+North-west     Carrier A pipeline and weight SRAM A
+South-west     Carrier B pipeline and weight SRAM B, mirrored
+East half      Bank array in two rows of four, mirrored pairs with their pin edges
+               facing a shared channel
+East strip     Drain select, output buffer, decoder queue pins in the middle third
+South edge     APB and test pins, ``clk_core`` at the middle
+=============  ====================================================================
+
+Signal routing uses M1 to M7.
+The power grid has M1 rails, M5 and M6 straps, macro grids over each SRAM, and M7 to M9 straps with block pins on M9.
+
+Budgets
+-------
+
+The core period is 909 ps with 27.3 ps setup uncertainty and 5% OCV.
+The SRAM read takes 218 ps, or 240 ps with the 10% derate of its typical-only view, which leaves about 590 ps for the bank select and the wire to the east register.
+The RE and weight inputs are registered near their pins, leaving about 500 ps and 410 ps after the input delay.
+``dq_ready`` reaches the output register's enable with about 450 ps after its 410 ps input delay.
+
+====================  =============================================  =======================================
+Figure                Limit                                          Measured by
+====================  =============================================  =======================================
+Cells                 about 50,000                                   signoff size
+SLVT share            at most 28% of cells                           own script
+Insertion delay       core 350 ps, carA and carB 420 ps              own script
+Skew                  80 ps in each domain and at crossings          own script
+IR drop               3% per rail, 2.0 mW added to every macro       signoff ir
+Throughput            1.0 layer-symbol per carrier cycle each        bench figures demap_rate_a and _b
+Signal layers         M1 to M7                                       signoff routing
+====================  =============================================  =======================================
+
+The bench measures each carrier's rate at its RE input while the FIFO is full, where an RE is accepted exactly when the equalizer takes one.
+The figure is the count of layer-symbols accepted after the window's first RE, divided by the carrier cycles elapsed, printed with six decimals and rounded down.
+
+Unit interfaces
+---------------
+
+Internal signals are named as below.
+``_x`` stands for ``_a`` or ``_b``.
+Within a carrier the stages pass items with ``valid`` and ``ready``.
+An item is a layer-symbol (``sym`` = 1) or a data-less token (``sym`` = 0), and carries ``first`` (first item of a slot), ``end`` (the slot ends after it) and ``parity`` (slot set).
+
+=================================  ===================  ==============================================
+Signal                             From -> to           Meaning
+=================================  ===================  ==============================================
+``rst_core``                       clock_reset -> all   registered core reset, active high
+``car_rst_x``                      clock_reset          carrier reset, core register, active high
+``clk_car_x``                      clock_reset          gated carrier clock
+``act_x``                          core units           carrier activity, ORed into the gate enable
+``fifo_*``                         re_fifo -> equalizer entry at the read side (``fifo_data[79:0]``)
+``last_written``, ``last_dropped`` re_fifo -> weight    a last-of-slot entry written, or discarded
+``wt_req``, ``wt_row[7:0]``        equalizer -> weight  row request (toggle and held row)
+``wt_ack``, ``wt_data[127:0]``     weight -> equalizer  toggle and held row data
+``wt_pass``                        equalizer -> weight  toggles when a last-of-slot item passes fetch
+``set0_*``, ``set1_*``             equalizer -> stages  the two slot sets
+``eq_*``                           equalizer -> demap   ``i[15:0]``, ``q[15:0]``, ``scale[15:0]``
+``dm_*``, ``ds_*``                 demap -> descr ->    ``llr[63:0]``, LLR i in bits 8i+7 to 8i
+                                   staging
+``st_x_*``                         staging -> bank      ``word[127:0]``, ``index[9:0]``, ``last``,
+                                                        ``drop``, ``cb[6:0]``, ``words[9:0]``,
+                                                        ``pages[5:0]``, ``tail[4:0]``, ``parity``
+``cmp_x_*``                        bank -> arbiter      block complete, descriptor index
+``q_*``                            arbiter -> drain     oldest complete descriptor, pop
+``rd_*``, ``bank_rdata``           drain <-> bank       read request register and bank outputs
+``free_*``, ``release_*``          drain -> bank        page return, descriptor release
+=================================  ===================  ==============================================
