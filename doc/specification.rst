@@ -331,32 +331,29 @@ The figure is the count of layer-symbols accepted after the window's first RE, d
 Unit interfaces
 ---------------
 
-Internal signals are named as below.
-``_x`` stands for ``_a`` or ``_b``.
+These port lists are fixed, and ``_x`` stands for ``_a`` or ``_b``.
 Within a carrier the stages pass items with ``valid`` and ``ready``.
 An item is a layer-symbol (``sym`` = 1) or a data-less token (``sym`` = 0), and carries ``first`` (first item of a slot), ``end`` (the slot ends after it) and ``parity`` (slot set).
 
-=================================  ===================  ==============================================
-Signal                             From -> to           Meaning
-=================================  ===================  ==============================================
-``rst_core``                       clock_reset -> all   registered core reset, active high
-``car_rst_x``                      clock_reset          carrier reset, core register, active high
-``clk_car_x``                      clock_reset          gated carrier clock
-``act_x``                          core units           carrier activity, ORed into the gate enable
-``fifo_*``                         re_fifo -> equalizer entry at the read side (``fifo_data[79:0]``)
-``last_written``, ``last_dropped`` re_fifo -> weight    a last-of-slot entry written, or discarded
-``wt_req``, ``wt_row[7:0]``        equalizer -> weight  row request (toggle and held row)
-``wt_ack``, ``wt_data[127:0]``     weight -> equalizer  toggle and held row data
-``wt_pass``                        equalizer -> weight  toggles when a last-of-slot item passes fetch
-``set0_*``, ``set1_*``             equalizer -> stages  the two slot sets
-``eq_*``                           equalizer -> demap   ``i[15:0]``, ``q[15:0]``, ``scale[15:0]``
-``dm_*``, ``ds_*``                 demap -> descr ->    ``llr[63:0]``, LLR i in bits 8i+7 to 8i
-                                   staging
-``st_x_*``                         staging -> bank      ``word[127:0]``, ``index[9:0]``, ``last``,
-                                                        ``drop``, ``cb[6:0]``, ``words[9:0]``,
-                                                        ``pages[5:0]``, ``tail[4:0]``, ``parity``
-``cmp_x_*``                        bank -> arbiter      block complete, descriptor index
-``q_*``                            arbiter -> drain     oldest complete descriptor, pop
-``rd_*``, ``bank_rdata``           drain <-> bank       read request register and bank outputs
-``free_*``, ``release_*``          drain -> bank        page return, descriptor release
-=================================  ===================  ==============================================
+RTL conventions
+~~~~~~~~~~~~~~~
+
+Conventions: Verilog-2005 in rtl/NAME.v, one module per file, module name = file name, one statement per line, no initial blocks, no system tasks, no ifdef, no translate_off, no latches, no `include. Every reset is synchronous and active high inside the block (rst_core, car_rst). car_rst_x is ONE core-domain register output that already includes rst_core; it resets the carrier's flops in the carrier domain AND that carrier's core-side flops (FIFO write sides, page reservations), so both sides clear in the same core cycle. Kit cells appear only in the wrappers that already exist: rtl/kd_clock_gate.v (clk, enable, test_enable, gated_clk), rtl/kd_sram_256x128.v (clk, enable, write, address[7:0], write_data[127:0], read_data[127:0]; the macro is clocked only when enable is 1, so read_data holds its last read until the next access; read data appears after the clock edge of the access, 218 ps), rtl/kd_sync.v (clk, rst, d, q: two-flop synchronizer).
+
+Timing: the core clock is 909 ps at SS with 5% OCV and 27 ps uncertainty, so about 20 simple gate levels between core registers. carA is 1,818 ps and carB 3,636 ps, but EVERY path between a core register and a carrier register is timed at one core period (909 ps): keep those paths flop-to-flop or nearly. Values that cross core<->carrier are only binary pointers, counters, toggles and levels that are held stable, so each side may sample at any of its own edges (a carrier edge always coincides with a core edge; carrier registers see core registers that changed up to one core cycle before). Never pass a one-core-cycle pulse from core to a carrier.
+
+Ports by unit
+~~~~~~~~~~~~~
+
+- kd_clock_reset: in clk_core, rst_core_n, test_mode, act_a, act_b, srst_req_a, srst_req_b; out rst_core, car_rst_a, car_rst_b, clk_car_a, clk_car_b, srst_ack_a, srst_ack_b, active_a, active_b.
+- kd_re_fifo (u_re_fifo_a/_b): in clk_core, clk_car, car_rst, re_valid, re_data[79:0]; out re_ready; out fifo_valid, fifo_data[79:0]; in fifo_ready (carrier side, pop); out not_empty (core), last_written (core pulse: an entry with bit 79 was written), last_dropped (core pulse: a last-of-slot RE was discarded at the write side).
+- kd_weight_ctrl (u_weight_ctrl): in clk_core, rst_core, car_rst_a, car_rst_b, wl_valid, wl_carrier, wl_first, wl_addr[7:0], wl_data[127:0]; out wl_ready; per carrier x: in wt_x_req (toggle), wt_x_row[7:0] (held), wt_x_pass (toggle); out wt_x_ack (toggle), wt_x_data[127:0] (held); in last_written_x, last_dropped_x; out slot_open_x. Contains u_weight_a and u_weight_b (kd_sram_256x128).
+- kd_equalizer (u_equalizer_a/_b, carrier clock): in clk_car, car_rst, fifo_valid, fifo_data[79:0]; out fifo_ready; in cfg_qm[1:0], cfg_layers, cfg_cinit[30:0], cfg_cb_count[6:0], cfg_e_small[13:0], cfg_e_large[13:0], cfg_n_small[6:0] (committed set, core registers); out set0_qm[1:0], set0_layers, set0_cinit[30:0], set0_cb_count[6:0], set0_e_small[13:0], set0_e_large[13:0], set0_n_small[6:0] and the same set1_*; out wt_req, wt_row[7:0], wt_pass; in wt_ack, wt_data[127:0]; in down_holds[1:0] (bit p: a later stage still holds an item or an unfinished block of slot parity p); out eq_valid, eq_sym, eq_first, eq_end, eq_parity, eq_i[15:0], eq_q[15:0], eq_scale[15:0]; in eq_ready; out busy.
+- kd_demapper (u_demapper_a/_b): in clk_car, car_rst, eq_valid, eq_sym, eq_first, eq_end, eq_parity, eq_i[15:0], eq_q[15:0], eq_scale[15:0], set0_qm[1:0], set1_qm[1:0]; out eq_ready; out dm_valid, dm_sym, dm_first, dm_end, dm_parity, dm_llr[63:0] (LLR i in bits 8i+7:8i, lanes >= Qm zero); in dm_ready; out holds[1:0], busy.
+- kd_descrambler (u_descrambler_a/_b): in clk_car, car_rst, dm_* as above, set0_qm, set1_qm, set0_cinit[30:0], set1_cinit[30:0]; out dm_ready; out ds_valid, ds_sym, ds_first, ds_end, ds_parity, ds_llr[63:0]; in ds_ready; out holds[1:0], busy.
+- kd_staging (u_staging_a/_b): in clk_car, clk_core, car_rst, ds_* as above, set0_qm, set0_cb_count, set0_e_small, set0_e_large, set0_n_small and the same set1_*; out ds_ready; core side out st_valid, st_word[127:0], st_index[9:0], st_last, st_drop, st_cb[6:0], st_words[9:0], st_pages[5:0], st_tail[4:0], st_parity; in st_ready; out holds[1:0], busy (carrier side), not_empty (core side), discarded_count[15:0], dropped_count[15:0] (carrier registers, cleared by car_rst). An entry with st_drop = 1 carries no word: it says the carrier's filling block is dropped (short slot).
+- kd_bank_ctrl (u_bank_ctrl): in clk_core, rst_core, car_rst_a, car_rst_b, st_a_* and st_b_* (same fields as the staging outputs; out st_a_ready, st_b_ready); out cmp_a_valid, cmp_a_desc[1:0], cmp_b_valid, cmp_b_desc[1:0]; descriptor view out desc_pages[1119:0] (descriptor d, page slot k at bits 7*(40*d+k)+6 : 7*(40*d+k)), desc_words[39:0] (10 bits per descriptor), desc_tail[19:0] (5), desc_cb[27:0] (7), desc_carrier[3:0], desc_parity[3:0]; in rd_enable, rd_bank[2:0], rd_row[7:0] (the drain's request register, straight to the bank pins, drain first); out bank_rdata[1023:0] (bank n at bits 128n+127:128n); in free_valid, free_page[6:0], release_valid, release_desc[1:0]; out free_pages[7:0]. Contains u_bank_0 .. u_bank_7 (kd_sram_256x128), reached as u_bank_ctrl.u_bank_N.
+- kd_cb_arbiter (u_cb_arbiter): in clk_core, rst_core, cmp_a_valid, cmp_a_desc[1:0], cmp_b_valid, cmp_b_desc[1:0], q_pop; out q_valid, q_desc[1:0], queued[2:0].
+- kd_drain (u_drain): in clk_core, rst_core, car_rst_a, car_rst_b, q_valid, q_desc[1:0], desc_* (as above), bank_rdata[1023:0], dq_ready; out q_pop, rd_enable, rd_bank[2:0], rd_row[7:0], free_valid, free_page[6:0], release_valid, release_desc[1:0], dq_valid, dq_llr[127:0], dq_tag[15:0], blocks_a[15:0], blocks_b[15:0] (blocks whose last beat has left, cleared by that carrier's reset).
+- kd_apb_regs (u_apb_regs): in apb_pclk, apb_presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_pstrb[3:0], apb_pprot[2:0]; out apb_prdata[31:0], apb_pready, apb_pslverr; in clk_core, rst_core; out cfg_x_qm[1:0], cfg_x_layers, cfg_x_cinit[30:0], cfg_x_cb_count[6:0], cfg_x_e_small[13:0], cfg_x_e_large[13:0], cfg_x_n_small[6:0] (committed sets, core registers); out srst_req_a, srst_req_b (core-side synchronized levels); in srst_ack_a, srst_ack_b (core levels); status in (core or carrier registers, sampled into a core snapshot): blocks_a[15:0], blocks_b[15:0], discarded_a[15:0], dropped_a[15:0], discarded_b[15:0], dropped_b[15:0], free_pages[7:0], active_a, active_b, in_reset_a (= car_rst_a), in_reset_b, queued[2:0].
+- kahala_demap (top): ports exactly as doc/interface.rst, plus wiring above; act_x = fifo not_empty | equalizer busy | demapper busy | descrambler busy | staging busy; down_holds_x = demapper holds | descrambler holds | staging holds; scan_out = 16'b0 in the RTL; scan_en and scan_in unread in the RTL.
