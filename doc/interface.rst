@@ -67,8 +67,8 @@ Bits        Field
 
 REs of a slot are sent in symbol order and, within a symbol, in ascending PRB order.
 A DMRS RE without a slot flag is taken and dropped, and one with a flag is taken as a marker that produces no LLR.
-After any reset, and after a carrier soft reset, REs are taken and discarded until one carries the first-of-slot flag.
-The flag of the discarded last-of-slot RE still closes the slot's weights.
+Between slots, that is after any reset and after a last-of-slot RE, REs are taken and discarded until one carries the first-of-slot flag.
+After a reset, the last-of-slot flag of a discarded RE still closes the weights of the slot that the reset interrupted.
 ``re_x_ready`` is low during ``rst_core_n`` and during that carrier's soft reset.
 
 Weight load

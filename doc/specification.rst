@@ -52,9 +52,10 @@ The FIFO holds eight entries of 80 bits in flip-flops.
 Its pointers are binary and cross between core and the carrier clock over timed single-cycle paths.
 The ready output is registered, so it is computed with one entry in reserve.
 
-After any reset the carrier is outside a slot.
-The write side then accepts and discards REs until one carries the first-of-slot flag.
-A discarded RE with the last-of-slot flag still ends its slot's weights (see Weights).
+The write side is outside a slot after any reset and after it has stored a last-of-slot RE.
+Outside a slot it accepts and discards REs until one carries the first-of-slot flag.
+After a reset, a discarded RE with the last-of-slot flag still ends its slot's weights (see Weights), because the FFT may go on with the slot that the reset interrupted.
+After a stored last-of-slot RE, a stray last-of-slot RE is discarded without effect.
 
 Equalizer
 ~~~~~~~~~
