@@ -1,3 +1,17 @@
+// Max-log demapper of one carrier (carrier clock).
+//
+// LLR i of a layer-symbol uses v = I for even i and v = Q for odd i, level
+// k = i / 2, with the distance terms d0 = v, d1 = T1 - |v|,
+// d2 = T2 - ||v| - T1|, d3 = T3 - |||v| - T1| - T2|, and
+// LLR = sat127(floor(d_k * scale / 2^12)).
+// The scale is unsigned, so d_k * scale is computed exactly from the scaled
+// sample and scaled thresholds: d0 s = v s, d1 s = T1 s - |v s|,
+// d2 s = T2 s - |d1 s|, d3 s = T3 s - |d2 s|. This needs two variable
+// multipliers per layer-symbol instead of eight.
+//
+// Pipeline: input skid register (eq_ready is registered), stage 1 (products),
+// stage 2 (d1, d2 and the LLRs of levels 0 to 2), output register (d3, lanes
+// at or above Qm cleared).
 module kd_demapper (
     input  wire        clk_car,
     input  wire        car_rst,
@@ -23,15 +37,245 @@ module kd_demapper (
     output wire        busy
 );
 
-    // body follows
-    assign eq_ready  = 1'b0;
-    assign dm_valid  = 1'b0;
-    assign dm_sym    = 1'b0;
-    assign dm_first  = 1'b0;
-    assign dm_end    = 1'b0;
-    assign dm_parity = 1'b0;
-    assign dm_llr    = 64'd0;
-    assign holds     = 2'd0;
-    assign busy      = 1'b0;
+    localparam QM_16QAM  = 2'd1;
+    localparam QM_256QAM = 2'd3;
+
+    // ------------------------------------------------------------ input skid
+
+    reg        ready_q;
+    reg        skid_valid_q;
+    reg        skid_sym_q;
+    reg        skid_first_q;
+    reg        skid_end_q;
+    reg        skid_parity_q;
+    reg [15:0] skid_i_q;
+    reg [15:0] skid_q_q;
+    reg [15:0] skid_scale_q;
+
+    wire in_take = eq_valid & ready_q;
+
+    wire        in_valid  = skid_valid_q | in_take;
+    wire        in_sym    = skid_valid_q ? skid_sym_q : eq_sym;
+    wire        in_first  = skid_valid_q ? skid_first_q : eq_first;
+    wire        in_end    = skid_valid_q ? skid_end_q : eq_end;
+    wire        in_parity = skid_valid_q ? skid_parity_q : eq_parity;
+    wire [15:0] in_i      = skid_valid_q ? skid_i_q : eq_i;
+    wire [15:0] in_q      = skid_valid_q ? skid_q_q : eq_q;
+    wire [15:0] in_scale  = skid_valid_q ? skid_scale_q : eq_scale;
+
+    wire s1_advance;
+
+    wire skid_valid_next = skid_valid_q ? ~s1_advance : (in_take & ~s1_advance);
+
+    always @(posedge clk_car) begin
+        if (car_rst) begin
+            ready_q       <= 1'b0;
+            skid_valid_q  <= 1'b0;
+            skid_parity_q <= 1'b0;
+        end else begin
+            ready_q      <= ~skid_valid_next;
+            skid_valid_q <= skid_valid_next;
+            if (in_take & ~skid_valid_q & ~s1_advance) begin
+                skid_parity_q <= eq_parity;
+            end
+        end
+    end
+
+    always @(posedge clk_car) begin
+        if (in_take & ~skid_valid_q & ~s1_advance) begin
+            skid_sym_q   <= eq_sym;
+            skid_first_q <= eq_first;
+            skid_end_q   <= eq_end;
+            skid_i_q     <= eq_i;
+            skid_q_q     <= eq_q;
+            skid_scale_q <= eq_scale;
+        end
+    end
+
+    // ------------------------------------------------------ stage 1: products
+
+    reg        s1_valid_q;
+    reg        s1_sym_q;
+    reg        s1_first_q;
+    reg        s1_end_q;
+    reg        s1_parity_q;
+    reg [31:0] s1_pi_q;
+    reg [31:0] s1_pq_q;
+    reg [27:0] s1_t1_q;
+    reg [26:0] s1_t2_q;
+    reg [25:0] s1_t3_q;
+
+    wire [1:0] in_qm = in_parity ? set1_qm : set0_qm;
+
+    wire signed [16:0] scale_signed = {1'b0, in_scale};
+    wire signed [15:0] in_i_signed  = in_i;
+    wire signed [15:0] in_q_signed  = in_q;
+    // |v| * scale < 2^31, so the signed product fits 32 bits
+    wire signed [31:0] product_i = in_i_signed * scale_signed;
+    wire signed [31:0] product_q = in_q_signed * scale_signed;
+
+    // scaled thresholds (T1: 2591, 2528, 2513; T2: 1264, 1257; T3: 628)
+    wire [27:0] scale_28 = {12'd0, in_scale};
+    wire [27:0] t1_scaled = (in_qm == QM_16QAM) ? (scale_28 * 28'd2591) :
+                            ((in_qm == QM_256QAM) ? (scale_28 * 28'd2513) : (scale_28 * 28'd2528));
+    wire [26:0] t2_scaled = (in_qm == QM_256QAM) ? (scale_28[26:0] * 27'd1257) : (scale_28[26:0] * 27'd1264);
+    wire [25:0] t3_scaled = scale_28[25:0] * 26'd628;
+
+    wire s2_advance;
+
+    assign s1_advance = ~s1_valid_q | s2_advance;
+
+    always @(posedge clk_car) begin
+        if (car_rst) begin
+            s1_valid_q  <= 1'b0;
+            s1_parity_q <= 1'b0;
+        end else if (s1_advance) begin
+            s1_valid_q  <= in_valid;
+            s1_parity_q <= in_parity;
+        end
+    end
+
+    always @(posedge clk_car) begin
+        if (s1_advance & in_valid) begin
+            s1_sym_q   <= in_sym;
+            s1_first_q <= in_first;
+            s1_end_q   <= in_end;
+            s1_pi_q    <= product_i;
+            s1_pq_q    <= product_q;
+            s1_t1_q    <= t1_scaled;
+            s1_t2_q    <= t2_scaled;
+            s1_t3_q    <= t3_scaled;
+        end
+    end
+
+    // ---------------------------------------------- stage 2: levels 0 to 2
+
+    // t - |x| for a signed x: t + x when x is negative, t - x otherwise
+    function [32:0] minus_abs;
+        input [32:0] threshold;
+        input [32:0] x;
+        reg          positive;
+        begin
+            positive  = ~x[32];
+            minus_abs = threshold + (x ^ {33{positive}}) + {32'd0, positive};
+        end
+    endfunction
+
+    // sat127(floor(x / 2^12)) of a 33-bit signed x
+    // (the low bits of x are dropped by the division)
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [7:0] llr_of;
+        input [32:0] x;
+        reg   [20:0] quotient;
+        begin
+            quotient = x[32:12];
+            if ((quotient[20:7] == 14'h0000) || ((quotient[20:7] == 14'h3fff) && (quotient[6:0] != 7'd0))) begin
+                llr_of = quotient[7:0];
+            end else if (quotient[20]) begin
+                llr_of = 8'h81;
+            end else begin
+                llr_of = 8'h7f;
+            end
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg        s2_valid_q;
+    reg        s2_sym_q;
+    reg        s2_first_q;
+    reg        s2_end_q;
+    reg        s2_parity_q;
+    reg [47:0] s2_llr_q;
+    reg [32:0] s2_d2i_q;
+    reg [32:0] s2_d2q_q;
+    reg [25:0] s2_t3_q;
+
+    wire [32:0] d0i = {s1_pi_q[31], s1_pi_q};
+    wire [32:0] d0q = {s1_pq_q[31], s1_pq_q};
+    wire [32:0] d1i = minus_abs({5'd0, s1_t1_q}, d0i);
+    wire [32:0] d1q = minus_abs({5'd0, s1_t1_q}, d0q);
+    wire [32:0] d2i = minus_abs({6'd0, s1_t2_q}, d1i);
+    wire [32:0] d2q = minus_abs({6'd0, s1_t2_q}, d1q);
+
+    wire s3_advance;
+
+    assign s2_advance = ~s2_valid_q | s3_advance;
+
+    always @(posedge clk_car) begin
+        if (car_rst) begin
+            s2_valid_q  <= 1'b0;
+            s2_parity_q <= 1'b0;
+        end else if (s2_advance) begin
+            s2_valid_q  <= s1_valid_q;
+            s2_parity_q <= s1_parity_q;
+        end
+    end
+
+    always @(posedge clk_car) begin
+        if (s2_advance & s1_valid_q) begin
+            s2_sym_q   <= s1_sym_q;
+            s2_first_q <= s1_first_q;
+            s2_end_q   <= s1_end_q;
+            s2_llr_q   <= {llr_of(d2q), llr_of(d2i), llr_of(d1q), llr_of(d1i), llr_of(d0q), llr_of(d0i)};
+            s2_d2i_q   <= d2i;
+            s2_d2q_q   <= d2q;
+            s2_t3_q    <= s1_t3_q;
+        end
+    end
+
+    // ---------------------------------------------- stage 3: level 3, output
+
+    reg        s3_valid_q;
+    reg        s3_sym_q;
+    reg        s3_first_q;
+    reg        s3_end_q;
+    reg        s3_parity_q;
+    reg [63:0] s3_llr_q;
+
+    wire [32:0] d3i = minus_abs({7'd0, s2_t3_q}, s2_d2i_q);
+    wire [32:0] d3q = minus_abs({7'd0, s2_t3_q}, s2_d2q_q);
+
+    wire [1:0] s2_qm = s2_parity_q ? set1_qm : set0_qm;
+    // Qm = 2, 4, 6, 8: lanes 0-1, 0-3, 0-5 or 0-7 carry LLRs
+    wire [63:0] lane_mask = {{16{s2_qm == 2'd3}}, {16{s2_qm >= 2'd2}}, {16{s2_qm != 2'd0}}, 16'hffff};
+    wire [63:0] s2_all    = {llr_of(d3q), llr_of(d3i), s2_llr_q};
+
+    assign s3_advance = ~s3_valid_q | dm_ready;
+
+    always @(posedge clk_car) begin
+        if (car_rst) begin
+            s3_valid_q  <= 1'b0;
+            s3_sym_q    <= 1'b0;
+            s3_first_q  <= 1'b0;
+            s3_end_q    <= 1'b0;
+            s3_parity_q <= 1'b0;
+        end else if (s3_advance) begin
+            s3_valid_q  <= s2_valid_q;
+            s3_sym_q    <= s2_sym_q;
+            s3_first_q  <= s2_first_q;
+            s3_end_q    <= s2_end_q;
+            s3_parity_q <= s2_parity_q;
+        end
+    end
+
+    always @(posedge clk_car) begin
+        if (s3_advance & s2_valid_q) begin
+            s3_llr_q <= s2_all & lane_mask & {64{s2_sym_q}};
+        end
+    end
+
+    // ---------------------------------------------------------------- outputs
+
+    assign eq_ready  = ready_q;
+    assign dm_valid  = s3_valid_q;
+    assign dm_sym    = s3_sym_q;
+    assign dm_first  = s3_first_q;
+    assign dm_end    = s3_end_q;
+    assign dm_parity = s3_parity_q;
+    assign dm_llr    = s3_llr_q;
+
+    assign holds[0] = (skid_valid_q & ~skid_parity_q) | (s1_valid_q & ~s1_parity_q) | (s2_valid_q & ~s2_parity_q) | (s3_valid_q & ~s3_parity_q);
+    assign holds[1] = (skid_valid_q & skid_parity_q) | (s1_valid_q & s1_parity_q) | (s2_valid_q & s2_parity_q) | (s3_valid_q & s3_parity_q);
+    assign busy     = skid_valid_q | s1_valid_q | s2_valid_q | s3_valid_q;
 
 endmodule
