@@ -1,7 +1,8 @@
 // RE input FIFO of one carrier.
 // Write side on clk_core: the west port is registered at the pins, then each
 // RE is stored, dropped (DMRS without a slot flag) or discarded (outside a
-// slot after a reset). Read side on clk_car: an output register holds the
+// slot: after a reset or after a stored last-of-slot RE, until an RE with the
+// first-of-slot flag). Read side on clk_car: an output register holds the
 // head. Eight entries of 80 bits in flip-flops; both pointers are binary and
 // cross over timed single-cycle paths (carrier edges coincide with core edges).
 module kd_re_fifo (
@@ -30,6 +31,7 @@ module kd_re_fifo (
     reg [79:0] in_data_q;
     reg [3:0]  write_ptr_q;
     reg        seek_q;
+    reg        interrupted_q;
     reg        last_written_q;
     reg        last_dropped_q;
     reg        not_empty_q;
@@ -54,6 +56,10 @@ module kd_re_fifo (
     // the write side discards it while looking for the first-of-slot RE, or
     // because the carrier is in reset
     wire in_discard = in_valid_q & (car_rst | ~in_in_slot);
+    // after a reset, the first discarded last-of-slot RE ends the weights of
+    // the slot that the reset interrupted; after a stored last-of-slot RE a
+    // stray one has no effect
+    wire in_dropped_last = in_discard & in_last & (car_rst | interrupted_q);
 
     wire [3:0] write_ptr_next = write_ptr_q + {3'd0, in_store};
 
@@ -78,17 +84,23 @@ module kd_re_fifo (
             ready_q        <= 1'b0;
             write_ptr_q    <= 4'd0;
             seek_q         <= 1'b1;
+            interrupted_q  <= 1'b1;
             last_written_q <= 1'b0;
-            last_dropped_q <= in_discard & in_last;
+            last_dropped_q <= in_dropped_last;
             not_empty_q    <= 1'b0;
         end else begin
             ready_q        <= room;
             write_ptr_q    <= write_ptr_next;
-            if (in_store & in_first) begin
+            if (in_store & in_last) begin
+                seek_q <= 1'b1;
+            end else if (in_store & in_first) begin
                 seek_q <= 1'b0;
             end
+            if (in_store | in_dropped_last) begin
+                interrupted_q <= 1'b0;
+            end
             last_written_q <= in_store & in_last;
-            last_dropped_q <= in_discard & in_last;
+            last_dropped_q <= in_dropped_last;
             not_empty_q    <= (write_ptr_next != read_ptr_q) | in_take | out_valid_q;
         end
     end

@@ -47,6 +47,8 @@ module kd_weight_ctrl (
 
     wire        open_now_a;
     wire        open_now_b;
+    wire        skip_first_a;
+    wire        skip_first_b;
     wire        read_go_a;
     wire        read_go_b;
     wire [7:0]  read_addr_a;
@@ -57,15 +59,20 @@ module kd_weight_ctrl (
     wire in_take = wl_valid & ready_q;
 
     wire head_open    = head_carrier_q ? open_now_b : open_now_a;
+    wire head_skip    = head_carrier_q ? skip_first_b : skip_first_a;
     wire head_read_go = head_carrier_q ? read_go_b : read_go_a;
-    // first row: written once the carrier's slot is closed, held while open;
+    // first row: written once the carrier's slot is closed, held while open,
+    // discarded if the slot has already ended (see kd_weight_rows);
     // other rows: written while open, discarded while closed
-    wire head_write   = head_valid_q & (head_first_q ? ~head_open : head_open) & ~head_read_go;
-    wire head_discard = head_valid_q & ~head_first_q & ~head_open;
+    wire head_write   = head_valid_q & (head_first_q ? (~head_open & ~head_skip) : head_open) & ~head_read_go;
+    wire first_skip   = head_valid_q & head_first_q & ~head_open & head_skip;
+    wire head_discard = (head_valid_q & ~head_first_q & ~head_open) | first_skip;
     wire head_take    = head_write | head_discard;
 
     wire load_write_a = head_write & ~head_carrier_q;
     wire load_write_b = head_write & head_carrier_q;
+    wire load_skip_a  = first_skip & ~head_carrier_q;
+    wire load_skip_b  = first_skip & head_carrier_q;
 
     wire skid_valid_next = skid_valid_q ? ~head_take : (head_valid_q & ~head_take & in_take);
 
@@ -128,7 +135,9 @@ module kd_weight_ctrl (
         .load_write   (load_write_a),
         .load_first   (head_first_q),
         .load_addr    (head_addr_q),
+        .load_skip    (load_skip_a),
         .open_now     (open_now_a),
+        .skip_first   (skip_first_a),
         .read_go      (read_go_a),
         .read_addr    (read_addr_a),
         .read_data    (read_data_a),
@@ -151,7 +160,9 @@ module kd_weight_ctrl (
         .load_write   (load_write_b),
         .load_first   (head_first_q),
         .load_addr    (head_addr_q),
+        .load_skip    (load_skip_b),
         .open_now     (open_now_b),
+        .skip_first   (skip_first_b),
         .read_go      (read_go_b),
         .read_addr    (read_addr_b),
         .read_data    (read_data_b),

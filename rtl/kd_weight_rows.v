@@ -1,5 +1,13 @@
 // Row-valid bits, slot flag and read service of one carrier's weight SRAM
 // (part of kd_weight_ctrl, core clock).
+// A slot end (the last-of-slot item passing the fetch, a last-of-slot RE
+// discarded after a reset, or a reset that cleared a written last-of-slot RE)
+// closes the open slot. An end that comes while no slot is open belongs to a
+// slot whose weights have not started yet: it is kept as a credit, and that
+// slot's first row is then taken and discarded (the slot stays closed, so its
+// other rows are discarded too). Ends can run ahead of the weights only
+// through slots made of DMRS markers alone or through resets, so a few
+// credits are enough; the count saturates at 15.
 // A read request is a toggle of wt_req with the row held on wt_row. Once the
 // row has been written in the open slot, the read is issued from a register
 // (read_go), the SRAM is accessed at the next edge and its data is captured
@@ -18,7 +26,9 @@ module kd_weight_rows #(
     input  wire         load_write,
     input  wire         load_first,
     input  wire [7:0]   load_addr,
+    input  wire         load_skip,
     output wire         open_now,
+    output wire         skip_first,
     output wire         read_go,
     output wire [7:0]   read_addr,
     input  wire [127:0] read_data,
@@ -29,6 +39,7 @@ module kd_weight_rows #(
 
     reg [ROWS-1:0] row_valid_q;
     reg            slot_open_q;
+    reg [3:0]      credit_q;
     reg [3:0]      pending_last_q;
     reg            pass_seen_q;
     reg            ack_q;
@@ -46,6 +57,10 @@ module kd_weight_rows #(
 
     assign open_now = slot_open_q & ~close_now;
 
+    // slot ends owed to slots whose weights have not started
+    wire early_close = close_now & ~slot_open_q;
+    assign skip_first = (credit_q != 4'd0) | early_close;
+
     wire row_in_range = ({1'b0, wt_row} < ROWS);
     wire row_ok       = row_in_range & row_valid_q[wt_row];
     wire request_open = (wt_req != ack_q) & ~read_go_q & ~read_capture_q;
@@ -54,6 +69,16 @@ module kd_weight_rows #(
     wire load_in_range = ({1'b0, load_addr} < ROWS);
     wire [ROWS-1:0] load_bit = {{(ROWS-1){1'b0}}, load_in_range} << load_addr;
     wire [ROWS-1:0] kept_bits = close_now ? {ROWS{1'b0}} : row_valid_q;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            credit_q <= 4'd0;
+        end else if (early_close & ~load_skip & (credit_q != 4'd15)) begin
+            credit_q <= credit_q + 4'd1;
+        end else if (load_skip & ~early_close) begin
+            credit_q <= credit_q - 4'd1;
+        end
+    end
 
     always @(posedge clk_core) begin
         if (rst_core) begin
