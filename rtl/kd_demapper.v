@@ -39,6 +39,8 @@ module kd_demapper (
 
     localparam QM_16QAM  = 2'd1;
     localparam QM_256QAM = 2'd3;
+    // thresholds at unit power 4096: 16QAM 2591; 64QAM 2528, 1264;
+    // 256QAM 2513, 1257, 628
 
     // ------------------------------------------------------------ input skid
 
@@ -102,8 +104,7 @@ module kd_demapper (
     reg [31:0] s1_pi_q;
     reg [31:0] s1_pq_q;
     reg [27:0] s1_t1_q;
-    reg [26:0] s1_t2_q;
-    reg [25:0] s1_t3_q;
+    reg [15:0] s1_scale_q;
 
     wire [1:0] in_qm = in_parity ? set1_qm : set0_qm;
 
@@ -114,12 +115,13 @@ module kd_demapper (
     wire signed [31:0] product_i = in_i_signed * scale_signed;
     wire signed [31:0] product_q = in_q_signed * scale_signed;
 
-    // scaled thresholds (T1: 2591, 2528, 2513; T2: 1264, 1257; T3: 628)
-    wire [27:0] scale_28 = {12'd0, in_scale};
-    wire [27:0] t1_scaled = (in_qm == QM_16QAM) ? (scale_28 * 28'd2591) :
-                            ((in_qm == QM_256QAM) ? (scale_28 * 28'd2513) : (scale_28 * 28'd2528));
-    wire [26:0] t2_scaled = (in_qm == QM_256QAM) ? (scale_28[26:0] * 27'd1257) : (scale_28[26:0] * 27'd1264);
-    wire [25:0] t3_scaled = scale_28[25:0] * 26'd628;
+    // scaled first threshold: 2528 s = 2048 s + 512 s - 32 s, and
+    // 2591 s = 2528 s + 63 s (16QAM), 2513 s = 2528 s - 15 s (256QAM)
+    wire [27:0] scale_28    = {12'd0, in_scale};
+    wire [27:0] scaled_2528 = (scale_28 << 11) + (scale_28 << 9) - (scale_28 << 5);
+    wire [27:0] t1_adjust   = (in_qm == QM_16QAM) ? ((scale_28 << 6) - scale_28) :
+                              ((in_qm == QM_256QAM) ? (scale_28 - (scale_28 << 4)) : 28'd0);
+    wire [27:0] t1_scaled   = scaled_2528 + t1_adjust;
 
     wire s2_advance;
 
@@ -143,8 +145,7 @@ module kd_demapper (
             s1_pi_q    <= product_i;
             s1_pq_q    <= product_q;
             s1_t1_q    <= t1_scaled;
-            s1_t2_q    <= t2_scaled;
-            s1_t3_q    <= t3_scaled;
+            s1_scale_q <= in_scale;
         end
     end
 
@@ -190,12 +191,23 @@ module kd_demapper (
     reg [32:0] s2_d2q_q;
     reg [25:0] s2_t3_q;
 
+    // the other scaled thresholds follow exactly from the first:
+    // 1264 s = 2528 s / 2, 1257 s = (2513 s + s) / 2, 628 s = (1257 s - s) / 2
+    // (the sums are even; for other modulations the unused values are wrong)
+    wire [1:0]  s1_qm   = s1_parity_q ? set1_qm : set0_qm;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [27:0] t2_sum  = s1_t1_q + ((s1_qm == QM_256QAM) ? {12'd0, s1_scale_q} : 28'd0);
+    wire [26:0] t3_diff = t2_sum[27:1] - {11'd0, s1_scale_q};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [26:0] t2_scaled = t2_sum[27:1];
+    wire [25:0] t3_scaled = t3_diff[26:1];
+
     wire [32:0] d0i = {s1_pi_q[31], s1_pi_q};
     wire [32:0] d0q = {s1_pq_q[31], s1_pq_q};
     wire [32:0] d1i = minus_abs({5'd0, s1_t1_q}, d0i);
     wire [32:0] d1q = minus_abs({5'd0, s1_t1_q}, d0q);
-    wire [32:0] d2i = minus_abs({6'd0, s1_t2_q}, d1i);
-    wire [32:0] d2q = minus_abs({6'd0, s1_t2_q}, d1q);
+    wire [32:0] d2i = minus_abs({6'd0, t2_scaled}, d1i);
+    wire [32:0] d2q = minus_abs({6'd0, t2_scaled}, d1q);
 
     wire s3_advance;
 
@@ -219,7 +231,7 @@ module kd_demapper (
             s2_llr_q   <= {llr_of(d2q), llr_of(d2i), llr_of(d1q), llr_of(d1i), llr_of(d0q), llr_of(d0i)};
             s2_d2i_q   <= d2i;
             s2_d2q_q   <= d2q;
-            s2_t3_q    <= s1_t3_q;
+            s2_t3_q    <= t3_scaled;
         end
     end
 

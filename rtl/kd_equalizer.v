@@ -79,6 +79,7 @@ module kd_equalizer #(
     reg              f_half_q;
     reg              f_have_q;
     reg              f_slot_q;
+    reg              f_passed_q;
     reg              f_started_q;
 
     reg [1:0]        row_valid_q;
@@ -162,11 +163,12 @@ module kd_equalizer #(
     wire h_hit0  = row_valid_q[0] & (row_id0_q == h_row);
     wire h_hit1  = row_valid_q[1] & (row_id1_q == h_row);
 
-    wire f_data    = f_valid_q & ~f_marker;
-    wire f_weights = f_have_q | f_hit0 | f_hit1;
-    wire f_sel     = f_have_q ? f_slot_q : f_hit1;
+    wire f_data = f_valid_q & ~f_marker;
 
-    wire [127:0] f_row_data = f_sel ? row_data1_q : row_data0_q;
+    // the held-row slot of the item in f is a register (set from the item's
+    // hit in q2, or from its own hit once its row has arrived), so the
+    // multiplier operands come from registers through two muxes
+    wire [127:0] f_row_data = f_slot_q ? row_data1_q : row_data0_q;
 
     // ------------------------------------------------------ slot boundaries
 
@@ -192,18 +194,18 @@ module kd_equalizer #(
     // multipliers, the only step)
     wire f_last_layer = WHOLE_RE ? 1'b1 : (f_layer_q == slot_layers);
     // with one multiplier, the first half of each layer goes to an accumulator
-    wire f_half_step  = HALF_MODE & f_ready & ~f_marker & f_weights & ~f_half_q;
+    wire f_half_step  = HALF_MODE & f_ready & ~f_marker & f_have_q & ~f_half_q;
     wire f_full_step  = ~HALF_MODE | f_half_q;
 
-    wire issue_symbol = f_ready & ~f_marker & f_weights & f_full_step & p_advance;
+    wire issue_symbol = f_ready & ~f_marker & f_have_q & f_full_step & p_advance;
     wire issue_token  = f_ready & f_marker & f_last & p_advance;
     wire marker_done  = f_ready & f_marker & ~f_last;
     wire p_load       = issue_symbol | issue_token;
     wire f_done       = marker_done | issue_token | (issue_symbol & f_last_layer);
 
-    // a last-of-slot item passes the fetch when its weights are held, or when
+    // a last-of-slot item passes the fetch once its weights are held, or when
     // it leaves f as a marker
-    wire pass_data = f_data & f_last & ~f_have_q & (f_hit0 | f_hit1);
+    wire pass_data = f_data & f_last & f_have_q & ~f_passed_q;
     wire pass_now  = pass_data | issue_token;
 
     wire p_first_in = (f_first | pend_first_q) & (f_marker | ~f_layer_q);
@@ -223,6 +225,9 @@ module kd_equalizer #(
     // ------------------------------------------------------- weight requests
 
     wire arrive = req_busy_q & (wt_ack == req_q);
+    // the requested row arrives for the item in f, or for the one entering it
+    wire f_arrive  = arrive & (f_row == req_row_q);
+    wire q2_arrive = arrive & (q2_row == req_row_q);
 
     wire f_need  = f_data & ~f_have_q & ~f_hit0 & ~f_hit1;
     wire q2_need = q2_valid_q & ~q2_marker & ~q2_hit0 & ~q2_hit1;
@@ -235,7 +240,7 @@ module kd_equalizer #(
 
     // rows of the next slot are not asked for before the last item of this
     // slot has passed the fetch
-    wire f_unpassed_last = f_valid_q & f_last & (f_marker | ~f_have_q);
+    wire f_unpassed_last = f_valid_q & f_last & (f_marker | ~f_passed_q);
     wire q2_block = f_unpassed_last;
     wire q1_block = q2_block | (q2_valid_q & q2_last);
     wire h_block  = q1_block | (q1_valid_q & q1_last);
@@ -263,6 +268,7 @@ module kd_equalizer #(
             f_half_q     <= 1'b0;
             f_have_q     <= 1'b0;
             f_slot_q     <= 1'b0;
+            f_passed_q   <= 1'b0;
             f_started_q  <= 1'b0;
             row_valid_q  <= 2'b00;
             req_q        <= 1'b0;
@@ -284,7 +290,10 @@ module kd_equalizer #(
                 f_valid_q   <= q2_valid_q;
                 f_layer_q   <= 1'b0;
                 f_half_q    <= 1'b0;
-                f_have_q    <= 1'b0;
+                // rows cleared by a pass at this edge belong to the old slot
+                f_have_q    <= q2_valid_q & ~q2_marker & (q2_hit0 | q2_hit1 | q2_arrive) & ~pass_now;
+                f_slot_q    <= q2_arrive ? req_slot_q : q2_hit1;
+                f_passed_q  <= 1'b0;
                 f_started_q <= 1'b0;
             end else begin
                 if (issue_symbol) begin
@@ -298,6 +307,12 @@ module kd_equalizer #(
                 if (f_data & ~f_have_q & (f_hit0 | f_hit1)) begin
                     f_have_q <= 1'b1;
                     f_slot_q <= f_hit1;
+                end else if (f_data & ~f_have_q & f_arrive) begin
+                    f_have_q <= 1'b1;
+                    f_slot_q <= req_slot_q;
+                end
+                if (pass_data) begin
+                    f_passed_q <= 1'b1;
                 end
                 if (f_start) begin
                     f_started_q <= 1'b1;
