@@ -203,10 +203,9 @@ module kd_equalizer #(
     wire p_load       = issue_symbol | issue_token;
     wire f_done       = marker_done | issue_token | (issue_symbol & f_last_layer);
 
-    // a last-of-slot item passes the fetch once its weights are held, or when
-    // it leaves f as a marker
-    wire pass_data = f_data & f_last & f_have_q & ~f_passed_q;
-    wire pass_now  = pass_data | issue_token;
+    // a last-of-slot item passes the fetch once its weights are held, a
+    // marker as soon as it is in f
+    wire pass_now = f_valid_q & f_last & (f_marker | f_have_q) & ~f_passed_q;
 
     wire p_first_in = (f_first | pend_first_q) & (f_marker | ~f_layer_q);
     wire p_end_in   = f_last & (f_marker | f_last_layer);
@@ -240,7 +239,7 @@ module kd_equalizer #(
 
     // rows of the next slot are not asked for before the last item of this
     // slot has passed the fetch
-    wire f_unpassed_last = f_valid_q & f_last & (f_marker | ~f_passed_q);
+    wire f_unpassed_last = f_valid_q & f_last & ~f_passed_q;
     wire q2_block = f_unpassed_last;
     wire q1_block = q2_block | (q2_valid_q & q2_last);
     wire h_block  = q1_block | (q1_valid_q & q1_last);
@@ -311,7 +310,7 @@ module kd_equalizer #(
                     f_have_q <= 1'b1;
                     f_slot_q <= req_slot_q;
                 end
-                if (pass_data) begin
+                if (pass_now) begin
                     f_passed_q <= 1'b1;
                 end
                 if (f_start) begin

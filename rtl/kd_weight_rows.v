@@ -1,13 +1,13 @@
 // Row-valid bits, slot flag and read service of one carrier's weight SRAM
 // (part of kd_weight_ctrl, core clock).
-// A slot end (the last-of-slot item passing the fetch, a last-of-slot RE
-// discarded after a reset, or a reset that cleared a written last-of-slot RE)
-// closes the open slot. An end that comes while no slot is open belongs to a
-// slot whose weights have not started yet: it is kept as a credit, and that
+// Slot ends: the last-of-slot item passing the fetch, a last-of-slot RE
+// discarded after a reset, and, at a carrier reset, every last-of-slot RE
+// written to the FIFO that had not passed the fetch (the reset cleared them).
+// The first end closes the open slot. Ends beyond it belong to slots whose
+// weights have not started yet: they are kept as credits, and each such
 // slot's first row is then taken and discarded (the slot stays closed, so its
-// other rows are discarded too). Ends can run ahead of the weights only
-// through slots made of DMRS markers alone or through resets, so a few
-// credits are enough; the count saturates at 15.
+// other rows are discarded too). Ends run ahead of the weights only through
+// resets or slots made of DMRS markers alone, so the count saturates at 31.
 // A read request is a toggle of wt_req with the row held on wt_row. Once the
 // row has been written in the open slot, the read is issued from a register
 // (read_go), the SRAM is accessed at the next edge and its data is captured
@@ -39,7 +39,7 @@ module kd_weight_rows #(
 
     reg [ROWS-1:0] row_valid_q;
     reg            slot_open_q;
-    reg [3:0]      credit_q;
+    reg [4:0]      credit_q;
     reg [3:0]      pending_last_q;
     reg            pass_seen_q;
     reg            ack_q;
@@ -50,16 +50,18 @@ module kd_weight_rows #(
 
     // a last-of-slot item has passed the equalizer's weight fetch
     wire pass_now = (wt_pass != pass_seen_q) & ~car_rst;
-    // a carrier reset closes the slot only if a last-of-slot RE was written
-    // to the FIFO and has not passed the fetch yet
-    wire close_reset = car_rst & ((pending_last_q != 4'd0) | last_written);
-    wire close_now   = pass_now | last_dropped | close_reset;
+    // at a carrier reset, the written last-of-slot REs that had not passed
+    // the fetch (with one still reported as written) end their slots
+    wire [4:0] reset_ends = car_rst ? ({1'b0, pending_last_q} + {4'd0, last_written}) : 5'd0;
+    wire [4:0] ends_now   = reset_ends + {4'd0, pass_now} + {4'd0, last_dropped};
+    wire       close_now  = (ends_now != 5'd0);
+    // ends beyond the open slot's are owed to later slots
+    wire [4:0] extra_ends = ends_now - {4'd0, close_now & slot_open_q};
 
-    assign open_now = slot_open_q & ~close_now;
+    assign open_now   = slot_open_q & ~close_now;
+    assign skip_first = (credit_q != 5'd0) | (extra_ends != 5'd0);
 
-    // slot ends owed to slots whose weights have not started
-    wire early_close = close_now & ~slot_open_q;
-    assign skip_first = (credit_q != 4'd0) | early_close;
+    wire [5:0] credit_sum = {1'b0, credit_q} + {1'b0, extra_ends} - {5'd0, load_skip};
 
     wire row_in_range = ({1'b0, wt_row} < ROWS);
     wire row_ok       = row_in_range & row_valid_q[wt_row];
@@ -72,11 +74,11 @@ module kd_weight_rows #(
 
     always @(posedge clk_core) begin
         if (rst_core) begin
-            credit_q <= 4'd0;
-        end else if (early_close & ~load_skip & (credit_q != 4'd15)) begin
-            credit_q <= credit_q + 4'd1;
-        end else if (load_skip & ~early_close) begin
-            credit_q <= credit_q - 4'd1;
+            credit_q <= 5'd0;
+        end else if (credit_sum[5]) begin
+            credit_q <= 5'd31;
+        end else begin
+            credit_q <= credit_sum[4:0];
         end
     end
 
