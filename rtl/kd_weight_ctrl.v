@@ -47,8 +47,10 @@ module kd_weight_ctrl (
 
     wire        open_now_a;
     wire        open_now_b;
-    wire        skip_first_a;
-    wire        skip_first_b;
+    wire        first_write_a;
+    wire        first_write_b;
+    wire        first_skip_a;
+    wire        first_skip_b;
     wire        read_go_a;
     wire        read_go_b;
     wire [7:0]  read_addr_a;
@@ -58,14 +60,15 @@ module kd_weight_ctrl (
 
     wire in_take = wl_valid & ready_q;
 
-    wire head_open    = head_carrier_q ? open_now_b : open_now_a;
-    wire head_skip    = head_carrier_q ? skip_first_b : skip_first_a;
-    wire head_read_go = head_carrier_q ? read_go_b : read_go_a;
+    wire head_open        = head_carrier_q ? open_now_b : open_now_a;
+    wire head_first_write = head_carrier_q ? first_write_b : first_write_a;
+    wire head_first_skip  = head_carrier_q ? first_skip_b : first_skip_a;
+    wire head_read_go     = head_carrier_q ? read_go_b : read_go_a;
     // first row: written once the carrier's slot is closed, held while open,
     // discarded if the slot has already ended (see kd_weight_rows);
     // other rows: written while open, discarded while closed
-    wire head_write   = head_valid_q & (head_first_q ? (~head_open & ~head_skip) : head_open) & ~head_read_go;
-    wire first_skip   = head_valid_q & head_first_q & ~head_open & head_skip;
+    wire head_write   = head_valid_q & (head_first_q ? head_first_write : head_open) & ~head_read_go;
+    wire first_skip   = head_valid_q & head_first_q & head_first_skip;
     wire head_discard = (head_valid_q & ~head_first_q & ~head_open) | first_skip;
     wire head_take    = head_write | head_discard;
 
@@ -137,7 +140,8 @@ module kd_weight_ctrl (
         .load_addr    (head_addr_q),
         .load_skip    (load_skip_a),
         .open_now     (open_now_a),
-        .skip_first   (skip_first_a),
+        .first_write  (first_write_a),
+        .first_skip   (first_skip_a),
         .read_go      (read_go_a),
         .read_addr    (read_addr_a),
         .read_data    (read_data_a),
@@ -162,7 +166,8 @@ module kd_weight_ctrl (
         .load_addr    (head_addr_q),
         .load_skip    (load_skip_b),
         .open_now     (open_now_b),
-        .skip_first   (skip_first_b),
+        .first_write  (first_write_b),
+        .first_skip   (first_skip_b),
         .read_go      (read_go_b),
         .read_addr    (read_addr_b),
         .read_data    (read_data_b),

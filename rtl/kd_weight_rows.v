@@ -28,7 +28,8 @@ module kd_weight_rows #(
     input  wire [7:0]   load_addr,
     input  wire         load_skip,
     output wire         open_now,
-    output wire         skip_first,
+    output wire         first_write,
+    output wire         first_skip,
     output wire         read_go,
     output wire [7:0]   read_addr,
     input  wire [127:0] read_data,
@@ -54,12 +55,17 @@ module kd_weight_rows #(
     // the fetch (with one still reported as written) end their slots
     wire [4:0] reset_ends = car_rst ? ({1'b0, pending_last_q} + {4'd0, last_written}) : 5'd0;
     wire [4:0] ends_now   = reset_ends + {4'd0, pass_now} + {4'd0, last_dropped};
-    wire       close_now  = (ends_now != 5'd0);
+    wire       close_now  = pass_now | last_dropped | (car_rst & ((pending_last_q != 4'd0) | last_written));
     // ends beyond the open slot's are owed to later slots
     wire [4:0] extra_ends = ends_now - {4'd0, close_now & slot_open_q};
 
-    assign open_now   = slot_open_q & ~close_now;
-    assign skip_first = (credit_q != 5'd0) | (extra_ends != 5'd0);
+    // rows other than the first: written while the slot is open
+    assign open_now = slot_open_q & ~close_now;
+    // a first row opens the slot when none is open and none is owed; it is
+    // taken and discarded while a credit is held; it waits while the slot is
+    // open, and for one cycle when a slot end arrives (that end may be its own)
+    assign first_write = ~slot_open_q & ~close_now & (credit_q == 5'd0);
+    assign first_skip  = ~slot_open_q & (credit_q != 5'd0);
 
     wire [5:0] credit_sum = {1'b0, credit_q} + {1'b0, extra_ends} - {5'd0, load_skip};
 
