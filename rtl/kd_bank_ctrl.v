@@ -1,0 +1,569 @@
+module kd_bank_ctrl (
+    input  wire          clk_core,
+    input  wire          rst_core,
+    input  wire          car_rst_a,
+    input  wire          car_rst_b,
+
+    input  wire          st_a_valid,
+    input  wire [127:0]  st_a_word,
+    input  wire [9:0]    st_a_index,
+    input  wire          st_a_last,
+    input  wire          st_a_drop,
+    input  wire [6:0]    st_a_cb,
+    input  wire [9:0]    st_a_words,
+    input  wire [5:0]    st_a_pages,
+    input  wire [4:0]    st_a_tail,
+    input  wire          st_a_parity,
+    output wire          st_a_ready,
+
+    input  wire          st_b_valid,
+    input  wire [127:0]  st_b_word,
+    input  wire [9:0]    st_b_index,
+    input  wire          st_b_last,
+    input  wire          st_b_drop,
+    input  wire [6:0]    st_b_cb,
+    input  wire [9:0]    st_b_words,
+    input  wire [5:0]    st_b_pages,
+    input  wire [4:0]    st_b_tail,
+    input  wire          st_b_parity,
+    output wire          st_b_ready,
+
+    output wire          cmp_a_valid,
+    output wire [1:0]    cmp_a_desc,
+    output wire          cmp_b_valid,
+    output wire [1:0]    cmp_b_desc,
+
+    output wire [1119:0] desc_pages,
+    output wire [39:0]   desc_words,
+    output wire [19:0]   desc_tail,
+    output wire [27:0]   desc_cb,
+    output wire [3:0]    desc_carrier,
+    output wire [3:0]    desc_parity,
+
+    input  wire          rd_enable,
+    input  wire [2:0]    rd_bank,
+    input  wire [7:0]    rd_row,
+    output wire [1023:0] bank_rdata,
+
+    input  wire          free_valid,
+    input  wire [6:0]    free_page,
+    input  wire          release_valid,
+    input  wire [1:0]    release_desc,
+    output wire [7:0]    free_pages
+);
+
+    localparam [7:0] GUARD_PAGES = 8'd40;
+
+    // descriptor tables
+    reg  [3:0]    desc_busy;
+    reg  [159:0]  map_valid;
+    reg  [1119:0] map_page;
+    reg  [39:0]   words_q;
+    reg  [19:0]   tail_q;
+    reg  [27:0]   cb_q;
+    reg  [3:0]    carrier_q;
+    reg  [3:0]    parity_q;
+
+    // page pool
+    reg  [127:0]  free_map;
+    reg  [7:0]    free_count;
+    reg  [7:0]    returned_count;
+
+    reg           complete_a_q;
+    reg  [1:0]    complete_a_desc;
+    reg           complete_b_q;
+    reg  [1:0]    complete_b_desc;
+
+    // carrier write paths
+    wire          admit_request_a;
+    wire [5:0]    entry_pages_a;
+    wire [6:0]    entry_cb_a;
+    wire [9:0]    entry_words_a;
+    wire [4:0]    entry_tail_a;
+    wire          entry_parity_a;
+    wire          admit_a;
+    wire [1:0]    admit_desc_a;
+    wire          reserved_a;
+    wire [5:0]    outstanding_a;
+    wire          refill_request_a;
+    wire          refill_a;
+    wire [6:0]    refill_page_a;
+    wire          take_a;
+    wire [1:0]    take_desc_a;
+    wire [39:0]   take_slot_a;
+    wire [6:0]    take_page_a;
+    wire          candidate_release_a;
+    wire [6:0]    candidate_page_a;
+    wire          drop_a;
+    wire [1:0]    drop_desc_a;
+    wire [127:0]  drop_mask_a;
+    wire [5:0]    drop_count_a;
+    wire          write_valid_a;
+    wire [2:0]    write_bank_a;
+    wire [7:0]    write_row_a;
+    wire [127:0]  write_word_a;
+    wire          write_grant_a;
+    wire          complete_a;
+    wire [1:0]    complete_desc_a;
+
+    wire          admit_request_b;
+    wire [5:0]    entry_pages_b;
+    wire [6:0]    entry_cb_b;
+    wire [9:0]    entry_words_b;
+    wire [4:0]    entry_tail_b;
+    wire          entry_parity_b;
+    wire          admit_b;
+    wire [1:0]    admit_desc_b;
+    wire          reserved_b;
+    wire [5:0]    outstanding_b;
+    wire          refill_request_b;
+    wire          refill_b;
+    wire [6:0]    refill_page_b;
+    wire          take_b;
+    wire [1:0]    take_desc_b;
+    wire [39:0]   take_slot_b;
+    wire [6:0]    take_page_b;
+    wire          candidate_release_b;
+    wire [6:0]    candidate_page_b;
+    wire          drop_b;
+    wire [1:0]    drop_desc_b;
+    wire [127:0]  drop_mask_b;
+    wire [5:0]    drop_count_b;
+    wire          write_valid_b;
+    wire [2:0]    write_bank_b;
+    wire [7:0]    write_row_b;
+    wire [127:0]  write_word_b;
+    wire          write_grant_b;
+    wire          complete_b;
+    wire [1:0]    complete_desc_b;
+
+    kd_bank_carrier u_carrier_a (
+        .clk_core          (clk_core),
+        .car_rst           (car_rst_a),
+        .st_valid          (st_a_valid),
+        .st_word           (st_a_word),
+        .st_index          (st_a_index),
+        .st_last           (st_a_last),
+        .st_drop           (st_a_drop),
+        .st_cb             (st_a_cb),
+        .st_words          (st_a_words),
+        .st_pages          (st_a_pages),
+        .st_tail           (st_a_tail),
+        .st_parity         (st_a_parity),
+        .st_ready          (st_a_ready),
+        .map_valid         (map_valid),
+        .map_page          (map_page),
+        .admit_request     (admit_request_a),
+        .entry_pages       (entry_pages_a),
+        .entry_cb          (entry_cb_a),
+        .entry_words       (entry_words_a),
+        .entry_tail        (entry_tail_a),
+        .entry_parity      (entry_parity_a),
+        .admit             (admit_a),
+        .admit_desc        (admit_desc_a),
+        .reserved          (reserved_a),
+        .outstanding       (outstanding_a),
+        .refill_request    (refill_request_a),
+        .refill            (refill_a),
+        .refill_page       (refill_page_a),
+        .take              (take_a),
+        .take_desc         (take_desc_a),
+        .take_slot         (take_slot_a),
+        .take_page         (take_page_a),
+        .candidate_release (candidate_release_a),
+        .candidate_page    (candidate_page_a),
+        .drop              (drop_a),
+        .drop_desc         (drop_desc_a),
+        .drop_mask         (drop_mask_a),
+        .drop_count        (drop_count_a),
+        .write_valid       (write_valid_a),
+        .write_bank        (write_bank_a),
+        .write_row         (write_row_a),
+        .write_word        (write_word_a),
+        .write_grant       (write_grant_a),
+        .complete          (complete_a),
+        .complete_desc     (complete_desc_a)
+    );
+
+    kd_bank_carrier u_carrier_b (
+        .clk_core          (clk_core),
+        .car_rst           (car_rst_b),
+        .st_valid          (st_b_valid),
+        .st_word           (st_b_word),
+        .st_index          (st_b_index),
+        .st_last           (st_b_last),
+        .st_drop           (st_b_drop),
+        .st_cb             (st_b_cb),
+        .st_words          (st_b_words),
+        .st_pages          (st_b_pages),
+        .st_tail           (st_b_tail),
+        .st_parity         (st_b_parity),
+        .st_ready          (st_b_ready),
+        .map_valid         (map_valid),
+        .map_page          (map_page),
+        .admit_request     (admit_request_b),
+        .entry_pages       (entry_pages_b),
+        .entry_cb          (entry_cb_b),
+        .entry_words       (entry_words_b),
+        .entry_tail        (entry_tail_b),
+        .entry_parity      (entry_parity_b),
+        .admit             (admit_b),
+        .admit_desc        (admit_desc_b),
+        .reserved          (reserved_b),
+        .outstanding       (outstanding_b),
+        .refill_request    (refill_request_b),
+        .refill            (refill_b),
+        .refill_page       (refill_page_b),
+        .take              (take_b),
+        .take_desc         (take_desc_b),
+        .take_slot         (take_slot_b),
+        .take_page         (take_page_b),
+        .candidate_release (candidate_release_b),
+        .candidate_page    (candidate_page_b),
+        .drop              (drop_b),
+        .drop_desc         (drop_desc_b),
+        .drop_mask         (drop_mask_b),
+        .drop_count        (drop_count_b),
+        .write_valid       (write_valid_b),
+        .write_bank        (write_bank_b),
+        .write_row         (write_row_b),
+        .write_word        (write_word_b),
+        .write_grant       (write_grant_b),
+        .complete          (complete_b),
+        .complete_desc     (complete_desc_b)
+    );
+
+    // spare pages, A from the low end and B from the high end
+    wire [127:0] free_map_reversed;
+    wire         found_a;
+    wire [6:0]   search_a;
+    wire         found_b;
+    wire [6:0]   search_b;
+
+    genvar page;
+
+    generate
+        for (page = 0; page < 128; page = page + 1) begin : reverse
+            assign free_map_reversed[page] = free_map[127 - page];
+        end
+    endgenerate
+
+    kd_page_search u_search_a (
+        .pages (free_map),
+        .found (found_a),
+        .page  (search_a)
+    );
+
+    kd_page_search u_search_b (
+        .pages (free_map_reversed),
+        .found (found_b),
+        .page  (search_b)
+    );
+
+    assign refill_page_a = search_a;
+    assign refill_page_b = ~search_b;
+    assign refill_a = refill_request_a & found_a;
+    assign refill_b = refill_request_b & found_b & !(refill_a & (refill_page_a == refill_page_b));
+
+    // free map
+    wire [127:0] refill_pages_a;
+    wire [127:0] refill_pages_b;
+    wire [127:0] returned_page;
+    wire [127:0] released_page_a;
+    wire [127:0] released_page_b;
+    wire [127:0] taken_pages;
+    wire [127:0] given_pages;
+
+    kd_page_decode u_decode_refill_a (
+        .enable (refill_a),
+        .page   (refill_page_a),
+        .pages  (refill_pages_a)
+    );
+
+    kd_page_decode u_decode_refill_b (
+        .enable (refill_b),
+        .page   (refill_page_b),
+        .pages  (refill_pages_b)
+    );
+
+    kd_page_decode u_decode_return (
+        .enable (free_valid),
+        .page   (free_page),
+        .pages  (returned_page)
+    );
+
+    kd_page_decode u_decode_release_a (
+        .enable (candidate_release_a),
+        .page   (candidate_page_a),
+        .pages  (released_page_a)
+    );
+
+    kd_page_decode u_decode_release_b (
+        .enable (candidate_release_b),
+        .page   (candidate_page_b),
+        .pages  (released_page_b)
+    );
+
+    assign taken_pages = refill_pages_a | refill_pages_b;
+    assign given_pages = returned_page | released_page_a | released_page_b | ({128{drop_a}} & drop_mask_a) | ({128{drop_b}} & drop_mask_b);
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            free_map <= {128{1'b1}};
+        end else begin
+            free_map <= (free_map & ~taken_pages) | given_pages;
+        end
+    end
+
+    // free count, bulk returns added one cycle late and the late takes chosen last
+    wire [7:0] drop_total;
+    wire [7:0] count_up;
+    wire [7:0] count_less_one;
+    wire [7:0] count_less_two;
+
+    assign drop_total = ({8{drop_a}} & {2'd0, drop_count_a}) + ({8{drop_b}} & {2'd0, drop_count_b});
+    assign count_up = free_count + returned_count + {7'd0, free_valid};
+    assign count_less_one = count_up - 8'd1;
+    assign count_less_two = count_up - 8'd2;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            returned_count <= 8'd0;
+            free_count <= 8'd128;
+        end else begin
+            returned_count <= drop_total;
+            free_count <= (take_a & take_b) ? count_less_two : ((take_a | take_b) ? count_less_one : count_up);
+        end
+    end
+
+    assign free_pages = free_count;
+
+    // admission: own pages, plus a full block for an idle other carrier
+    wire [7:0] need_a;
+    wire [7:0] need_b;
+    wire       room_a;
+    wire       room_b;
+    wire [3:0] desc_free;
+    wire       desc_any;
+    wire [1:0] desc_low;
+    wire [1:0] desc_high;
+
+    assign need_a = {2'd0, entry_pages_a} + (reserved_b ? {2'd0, outstanding_b} : GUARD_PAGES);
+    assign need_b = {2'd0, entry_pages_b} + (reserved_a ? {2'd0, outstanding_a} : GUARD_PAGES);
+    assign room_a = free_count >= need_a;
+    assign room_b = free_count >= need_b;
+
+    assign desc_free = ~desc_busy;
+    assign desc_any = |desc_free;
+    assign desc_low = desc_free[0] ? 2'd0 : (desc_free[1] ? 2'd1 : (desc_free[2] ? 2'd2 : 2'd3));
+    assign desc_high = desc_free[3] ? 2'd3 : (desc_free[2] ? 2'd2 : (desc_free[1] ? 2'd1 : 2'd0));
+
+    // carrier A first; its own check already leaves 40 pages for B
+    assign admit_a = admit_request_a & room_a & desc_any;
+    assign admit_b = admit_request_b & (room_b | admit_a) & desc_any & !(admit_a & (desc_low == desc_high));
+    assign admit_desc_a = desc_low;
+    assign admit_desc_b = desc_high;
+
+    // descriptor updates
+    wire [3:0]   admit_onehot_a;
+    wire [3:0]   admit_onehot_b;
+    wire [3:0]   admit_onehot;
+    wire [3:0]   drop_onehot;
+    wire [3:0]   release_onehot;
+    wire [3:0]   take_desc_onehot_a;
+    wire [3:0]   take_desc_onehot_b;
+
+    assign admit_onehot_a = {3'd0, admit_a} << admit_desc_a;
+    assign admit_onehot_b = {3'd0, admit_b} << admit_desc_b;
+    assign admit_onehot = admit_onehot_a | admit_onehot_b;
+    assign drop_onehot = ({3'd0, drop_a} << drop_desc_a) | ({3'd0, drop_b} << drop_desc_b);
+    assign release_onehot = {3'd0, release_valid} << release_desc;
+    assign take_desc_onehot_a = {3'd0, take_a} << take_desc_a;
+    assign take_desc_onehot_b = {3'd0, take_b} << take_desc_b;
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            desc_busy <= 4'd0;
+        end else begin
+            desc_busy <= admit_onehot | (desc_busy & ~drop_onehot & ~release_onehot);
+        end
+    end
+
+    genvar descriptor;
+    genvar slot;
+
+    generate
+        for (descriptor = 0; descriptor < 4; descriptor = descriptor + 1) begin : fields
+            always @(posedge clk_core) begin
+                if (admit_onehot_a[descriptor]) begin
+                    words_q[10 * descriptor +: 10] <= entry_words_a;
+                    tail_q[5 * descriptor +: 5] <= entry_tail_a;
+                    cb_q[7 * descriptor +: 7] <= entry_cb_a;
+                    carrier_q[descriptor] <= 1'b0;
+                    parity_q[descriptor] <= entry_parity_a;
+                end else if (admit_onehot_b[descriptor]) begin
+                    words_q[10 * descriptor +: 10] <= entry_words_b;
+                    tail_q[5 * descriptor +: 5] <= entry_tail_b;
+                    cb_q[7 * descriptor +: 7] <= entry_cb_b;
+                    carrier_q[descriptor] <= 1'b1;
+                    parity_q[descriptor] <= entry_parity_b;
+                end
+            end
+
+            // page map, cleared at admission and filled as slots are first written
+            wire [6:0]  take_page;
+            wire [39:0] take_entry;
+
+            assign take_page = take_desc_onehot_b[descriptor] ? take_page_b : take_page_a;
+            assign take_entry = ({40{take_desc_onehot_a[descriptor]}} & take_slot_a) | ({40{take_desc_onehot_b[descriptor]}} & take_slot_b);
+
+            for (slot = 0; slot < 40; slot = slot + 1) begin : map
+                always @(posedge clk_core) begin
+                    if (rst_core | admit_onehot[descriptor]) begin
+                        map_valid[40 * descriptor + slot] <= 1'b0;
+                    end else if (take_entry[slot]) begin
+                        map_valid[40 * descriptor + slot] <= 1'b1;
+                    end
+                end
+
+                always @(posedge clk_core) begin
+                    if (take_entry[slot]) begin
+                        map_page[7 * (40 * descriptor + slot) +: 7] <= take_page;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    assign desc_pages = map_page;
+    assign desc_words = words_q;
+    assign desc_tail = tail_q;
+    assign desc_cb = cb_q;
+    assign desc_carrier = carrier_q;
+    assign desc_parity = parity_q;
+
+    // completion
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            complete_a_q <= 1'b0;
+            complete_b_q <= 1'b0;
+        end else begin
+            complete_a_q <= complete_a;
+            complete_b_q <= complete_b;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        complete_a_desc <= complete_desc_a;
+        complete_b_desc <= complete_desc_b;
+    end
+
+    assign cmp_a_valid = complete_a_q;
+    assign cmp_a_desc = complete_a_desc;
+    assign cmp_b_valid = complete_b_q;
+    assign cmp_b_desc = complete_b_desc;
+
+    // bank arbitration: drain read, then carrier A, then carrier B
+    wire read_hit_a;
+    wire read_hit_b;
+
+    assign read_hit_a = rd_enable & (rd_bank == write_bank_a);
+    assign read_hit_b = rd_enable & (rd_bank == write_bank_b);
+    assign write_grant_a = write_valid_a & !read_hit_a;
+    assign write_grant_b = write_valid_b & !read_hit_b & !(write_valid_a & (write_bank_a == write_bank_b));
+
+    wire [7:0]    bank_enable;
+    wire [7:0]    bank_write;
+    wire [63:0]   bank_address;
+    wire [1023:0] bank_data;
+
+    genvar bank;
+
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : port
+            wire read_select;
+            wire hit_a;
+            wire hit_b;
+
+            assign read_select = rd_enable & (rd_bank == bank);
+            assign hit_a = write_valid_a & (write_bank_a == bank);
+            assign hit_b = write_valid_b & (write_bank_b == bank);
+            assign bank_enable[bank] = read_select | hit_a | hit_b;
+            assign bank_write[bank] = !read_select & (hit_a | hit_b);
+            assign bank_address[8 * bank +: 8] = read_select ? rd_row : (hit_a ? write_row_a : write_row_b);
+            assign bank_data[128 * bank +: 128] = hit_a ? write_word_a : write_word_b;
+        end
+    endgenerate
+
+    kd_sram_256x128 u_bank_0 (
+        .clk        (clk_core),
+        .enable     (bank_enable[0]),
+        .write      (bank_write[0]),
+        .address    (bank_address[7:0]),
+        .write_data (bank_data[127:0]),
+        .read_data  (bank_rdata[127:0])
+    );
+
+    kd_sram_256x128 u_bank_1 (
+        .clk        (clk_core),
+        .enable     (bank_enable[1]),
+        .write      (bank_write[1]),
+        .address    (bank_address[15:8]),
+        .write_data (bank_data[255:128]),
+        .read_data  (bank_rdata[255:128])
+    );
+
+    kd_sram_256x128 u_bank_2 (
+        .clk        (clk_core),
+        .enable     (bank_enable[2]),
+        .write      (bank_write[2]),
+        .address    (bank_address[23:16]),
+        .write_data (bank_data[383:256]),
+        .read_data  (bank_rdata[383:256])
+    );
+
+    kd_sram_256x128 u_bank_3 (
+        .clk        (clk_core),
+        .enable     (bank_enable[3]),
+        .write      (bank_write[3]),
+        .address    (bank_address[31:24]),
+        .write_data (bank_data[511:384]),
+        .read_data  (bank_rdata[511:384])
+    );
+
+    kd_sram_256x128 u_bank_4 (
+        .clk        (clk_core),
+        .enable     (bank_enable[4]),
+        .write      (bank_write[4]),
+        .address    (bank_address[39:32]),
+        .write_data (bank_data[639:512]),
+        .read_data  (bank_rdata[639:512])
+    );
+
+    kd_sram_256x128 u_bank_5 (
+        .clk        (clk_core),
+        .enable     (bank_enable[5]),
+        .write      (bank_write[5]),
+        .address    (bank_address[47:40]),
+        .write_data (bank_data[767:640]),
+        .read_data  (bank_rdata[767:640])
+    );
+
+    kd_sram_256x128 u_bank_6 (
+        .clk        (clk_core),
+        .enable     (bank_enable[6]),
+        .write      (bank_write[6]),
+        .address    (bank_address[55:48]),
+        .write_data (bank_data[895:768]),
+        .read_data  (bank_rdata[895:768])
+    );
+
+    kd_sram_256x128 u_bank_7 (
+        .clk        (clk_core),
+        .enable     (bank_enable[7]),
+        .write      (bank_write[7]),
+        .address    (bank_address[63:56]),
+        .write_data (bank_data[1023:896]),
+        .read_data  (bank_rdata[1023:896])
+    );
+
+endmodule
