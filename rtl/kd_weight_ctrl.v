@@ -1,7 +1,10 @@
 // Weight port, row-valid bits and the two weight SRAMs (core clock).
-// Loads are taken in order through a two-entry input buffer whose ready is
-// registered: a load waits while its carrier's slot is open (wl_first) or for
-// one cycle while the equalizer reads the same SRAM (reads go first).
+// Loads are taken in order into the port register. A first row whose
+// carrier's slot is open waits there, and wl_ready (a register) is low from
+// the edge at which it enters: the row itself is taken, the rows behind it
+// are held at the port until the slot closes. A load also waits one cycle
+// while the equalizer reads the same SRAM (reads go first); a second register
+// takes the load behind it, and wl_ready is low while both are full.
 module kd_weight_ctrl (
     input  wire         clk_core,
     input  wire         rst_core,
@@ -47,6 +50,8 @@ module kd_weight_ctrl (
 
     wire        open_now_a;
     wire        open_now_b;
+    wire        open_next_a;
+    wire        open_next_b;
     wire        first_write_a;
     wire        first_write_b;
     wire        first_skip_a;
@@ -79,13 +84,21 @@ module kd_weight_ctrl (
 
     wire skid_valid_next = skid_valid_q ? ~head_take : (head_valid_q & ~head_take & in_take);
 
+    // the port register after this edge, and whether it then holds a first
+    // row of a carrier whose slot is open
+    wire head_refill       = skid_valid_q ? head_take : (~head_valid_q | head_take);
+    wire head_valid_next   = head_refill ? (skid_valid_q | in_take) : head_valid_q;
+    wire head_first_next   = head_refill ? (skid_valid_q ? skid_first_q : wl_first) : head_first_q;
+    wire head_carrier_next = head_refill ? (skid_valid_q ? skid_carrier_q : wl_carrier) : head_carrier_q;
+    wire head_held_next    = head_valid_next & head_first_next & (head_carrier_next ? open_next_b : open_next_a);
+
     always @(posedge clk_core) begin
         if (rst_core) begin
             ready_q      <= 1'b0;
             head_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
         end else begin
-            ready_q      <= ~skid_valid_next;
+            ready_q      <= ~skid_valid_next & ~head_held_next;
             skid_valid_q <= skid_valid_next;
             if (skid_valid_q) begin
                 if (head_take) begin
@@ -140,6 +153,7 @@ module kd_weight_ctrl (
         .load_addr    (head_addr_q),
         .load_skip    (load_skip_a),
         .open_now     (open_now_a),
+        .open_next    (open_next_a),
         .first_write  (first_write_a),
         .first_skip   (first_skip_a),
         .read_go      (read_go_a),
@@ -166,6 +180,7 @@ module kd_weight_ctrl (
         .load_addr    (head_addr_q),
         .load_skip    (load_skip_b),
         .open_now     (open_now_b),
+        .open_next    (open_next_b),
         .first_write  (first_write_b),
         .first_skip   (first_skip_b),
         .read_go      (read_go_b),

@@ -28,6 +28,7 @@ module kd_weight_rows #(
     input  wire [7:0]   load_addr,
     input  wire         load_skip,
     output wire         open_now,
+    output wire         open_next,
     output wire         first_write,
     output wire         first_skip,
     output wire         read_go,
@@ -61,6 +62,8 @@ module kd_weight_rows #(
 
     // rows other than the first: written while the slot is open
     assign open_now = slot_open_q & ~close_now;
+    // the slot flag after this edge
+    assign open_next = open_now | (load_write & load_first);
     // a first row opens the slot when none is open and none is owed; it is
     // taken and discarded while a credit is held; it waits while the slot is
     // open, and for one cycle when a slot end arrives (that end may be its own)
