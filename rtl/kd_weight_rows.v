@@ -8,6 +8,11 @@
 // slot's first row is then taken and discarded (the slot stays closed, so its
 // other rows are discarded too). Ends run ahead of the weights only through
 // resets or slots made of DMRS markers alone, so the count saturates at 31.
+// After rst_core the weights are empty: the last-of-slot RE of the slot that
+// the core reset interrupted, if the FIFO discards it, ends nothing. The FIFO
+// reports such an RE only before it stores one, so the flag that marks this
+// state clears with the first sign of a stored RE (a weight request, a pass,
+// a written last-of-slot RE) or with the discarded RE itself.
 // A read request is a toggle of wt_req with the row held on wt_row. Once the
 // row has been written in the open slot, the read is issued from a register
 // (read_go), the SRAM is accessed at the next edge and its data is captured
@@ -44,6 +49,7 @@ module kd_weight_rows #(
     reg [4:0]      credit_q;
     reg [3:0]      pending_last_q;
     reg            pass_seen_q;
+    reg            after_core_q;
     reg            ack_q;
     reg            read_go_q;
     reg            read_capture_q;
@@ -52,11 +58,14 @@ module kd_weight_rows #(
 
     // a last-of-slot item has passed the equalizer's weight fetch
     wire pass_now = (wt_pass != pass_seen_q) & ~car_rst;
+    // a discarded last-of-slot RE, unless it belongs to the slot interrupted
+    // by rst_core (the first one discarded after it, before any pass)
+    wire dropped  = last_dropped & ~after_core_q;
     // at a carrier reset, the written last-of-slot REs that had not passed
     // the fetch (with one still reported as written) end their slots
     wire [4:0] reset_ends = car_rst ? ({1'b0, pending_last_q} + {4'd0, last_written}) : 5'd0;
-    wire [4:0] ends_now   = reset_ends + {4'd0, pass_now} + {4'd0, last_dropped};
-    wire       close_now  = pass_now | last_dropped | (car_rst & ((pending_last_q != 4'd0) | last_written));
+    wire [4:0] ends_now   = reset_ends + {4'd0, pass_now} + {4'd0, dropped};
+    wire       close_now  = pass_now | dropped | (car_rst & ((pending_last_q != 4'd0) | last_written));
     // ends beyond the open slot's are owed to later slots
     wire [4:0] extra_ends = ends_now - {4'd0, close_now & slot_open_q};
 
@@ -80,6 +89,14 @@ module kd_weight_rows #(
     wire load_in_range = ({1'b0, load_addr} < ROWS);
     wire [ROWS-1:0] load_bit = {{(ROWS-1){1'b0}}, load_in_range} << load_addr;
     wire [ROWS-1:0] kept_bits = close_now ? {ROWS{1'b0}} : row_valid_q;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            after_core_q <= 1'b1;
+        end else if ((wt_req != ack_q) | pass_now | last_written | last_dropped) begin
+            after_core_q <= 1'b0;
+        end
+    end
 
     always @(posedge clk_core) begin
         if (rst_core) begin
