@@ -197,10 +197,29 @@ The bank controller holds four block descriptors.
 Each has the block's page map (40 entries of 7 bits with a valid bit each), its carrier, code-block index, word count, valid LLRs in the last word, slot parity and state (filling or complete).
 A page is taken from the free bitmap when the block first writes into it.
 
-A block is admitted at its first word.
-It reserves its own page count, ceil(E / 256), and, while the other carrier has no reservation, 40 pages more for the other carrier.
-A block that cannot reserve waits, and its carrier stalls.
-This leaves room for one filling block per carrier and one draining block, each of full size.
+A block is admitted at its first word, and then reserves its own page count, ceil(E / 256).
+Pages are taken lazily, as the block first writes into each page slot.
+With X the admitting carrier and Y the other one, the rule uses these terms:
+
+==================  ===========================================================================
+Term                Meaning
+==================  ===========================================================================
+need                ceil(E / 256) of the admitted block
+unreserved          free pages less the pages that filling blocks have reserved and not taken
+draining credit     pages that the drain has still to free in the block it reads, when that
+                    block is Y's (0 when it is X's or when the drain is idle)
+headroom            0 while Y has a filling block, otherwise 40 less the pages of Y's complete
+                    blocks that wait behind the drain (at least 0)
+==================  ===========================================================================
+
+X is admitted when need is at most unreserved plus the draining credit, and headroom is at most unreserved less need.
+A filling block takes a free page only while the free pages exceed what the other carrier's filling block has reserved and not taken.
+When both carriers want admission in one core cycle, carrier A is admitted first and B against what is left.
+
+The headroom keeps room for one filling block of each carrier and one draining block, each of full size, even while the decoder holds ``dq_ready`` low.
+A carrier that already has a complete block waiting is the one that stalls.
+The draining credit lets a carrier start its next block while the other carrier's block is still being read, which the sustained workload needs when both carriers complete within one drain time.
+Those pages are promised only against a drain that is in progress, so a filling block can wait for them only while the decoder holds ``dq_ready`` low, and never for the other filling block.
 
 Each bank takes one access per core cycle.
 A drain read goes first, and the two carriers' staging writes share what is left, carrier A first where both want one bank.
