@@ -59,7 +59,7 @@ run() {
     local status=$?
     [[ $status -eq 124 ]] && fail "$name simulation timed out after $limit s"
     [[ $status -eq 0 ]] || fail "$name simulation stopped with status $status (see $work/$name.log)"
-    grep '^unknown' "$work/$name.log"
+    grep '^unknown\|^last values' "$work/$name.log"
     grep -q '^end of reset run' "$work/$name.log" || fail "$name simulation did not reach its end"
     local count
     count=$(sed -n 's/^control outputs: \([0-9]*\) unknown samples.*/\1/p' "$work/$name.log")

@@ -132,6 +132,8 @@ module sim_reset_x;
             note_unknown("scan_out", ^scan_out === 1'bx, first_scan_out);
         end
 
+        $display("last values: re_a_ready %b, re_b_ready %b, wl_ready %b, dq_valid %b, apb_pready %b, apb_pslverr %b, scan_out %b",
+                 re_a_ready, re_b_ready, wl_ready, dq_valid, apb_pready, apb_pslverr, scan_out);
         $display("control outputs: %0d unknown samples over %0d core cycles", unknown_samples, IDLE_CYCLES);
         $display("end of reset run");
         $finish;
