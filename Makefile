@@ -91,3 +91,32 @@ signoff: $(STAMPS)/final.done
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# continuous integration: function, then the flow through global placement
+CI_OUT := build/ci
+CI_CHECKS := model function flow early
+
+.PHONY: ci $(addprefix ci-,$(CI_CHECKS))
+
+ci:
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.result
+	@for check in $(CI_CHECKS); do \
+		if $(MAKE) --no-print-directory ci-$$check > $(CI_OUT)/$$check.log 2>&1; then \
+			echo "pass ci-$$check" | tee $(CI_OUT)/$$check.result; \
+		else \
+			echo "FAIL ci-$$check (log $(CI_OUT)/$$check.log)" | tee $(CI_OUT)/$$check.result; tail -n 20 $(CI_OUT)/$$check.log; \
+		fi; \
+	done
+	@passed=$$(grep -l '^pass' $(CI_OUT)/*.result | wc -l); failed=$$(grep -l '^FAIL' $(CI_OUT)/*.result | wc -l); \
+		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-model:
+	python3 model/test_model.py
+
+# signoff ends in PARTIAL or OPEN with exit 0 when every failure is listed as pending
+ci-function:
+	signoff run signoff/kahala_demap.toml --only lock,design,bench --out $(CI_OUT)/function
+
+
+ci-early: $(STAMPS)/globalplace.done
+	signoff run signoff/kahala_demap.toml --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
     if {![dict exists $clocked_names $name]} {
-        utl::error FLW 911 "scan register $name has no clock"
+        utl::error FLW 941 "scan register $name has no clock"
     }
     lassign [$inst getLocation] x y
     set entry [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $pclk_flops] == 0 || [llength $core_flops] == 0} {
-    utl::error FLW 912 "scan registers: [llength $core_flops] core, [llength $pclk_flops] pclk"
+    utl::error FLW 942 "scan registers: [llength $core_flops] core, [llength $pclk_flops] pclk"
 }
 
 # serpentine order within bands of band_height, up one half of a column and down the other
@@ -71,7 +71,7 @@ proc ::safe_end {chain} {
         if {![string match *stage1_q* [[lindex $chain $i] getName]]} break
     }
     if {$i < 0} {
-        utl::error FLW 913 "every register of a chain is a synchroniser first stage"
+        utl::error FLW 943 "every register of a chain is a synchroniser first stage"
     }
     set tail [lindex $chain $i]
     return [concat [lreplace $chain $i $i] [list $tail]]
@@ -131,5 +131,5 @@ dict for {c chain} $chains {
     if {$old ne "NULL"} {
         ::remove_dead_drivers $old
     }
-    utl::info FLW 914 "scan chain $c: [llength $chain] registers, ends on [[lindex $chain end] getName]"
+    utl::info FLW 944 "scan chain $c: [llength $chain] registers, ends on [[lindex $chain end] getName]"
 }

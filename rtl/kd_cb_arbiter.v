@@ -31,6 +31,7 @@ module kd_cb_arbiter (
     assign write_b = {3'd0, cmp_b_valid} << slot_b;
 
     integer entry;
+    integer position;
 
     always @(posedge clk_core) begin
         for (entry = 0; entry < 4; entry = entry + 1) begin
@@ -47,13 +48,13 @@ module kd_cb_arbiter (
     end
 
     always @(posedge clk_core) begin
-        for (entry = 0; entry < 4; entry = entry + 1) begin
-            if (write_a[entry]) begin
-                entry_desc[entry] <= cmp_a_desc;
-            end else if (write_b[entry]) begin
-                entry_desc[entry] <= cmp_b_desc;
-            end else if (pop & (entry < 3)) begin
-                entry_desc[entry] <= entry_desc[(entry + 1) % 4];
+        for (position = 0; position < 4; position = position + 1) begin
+            if (write_a[position]) begin
+                entry_desc[position] <= cmp_a_desc;
+            end else if (write_b[position]) begin
+                entry_desc[position] <= cmp_b_desc;
+            end else if (pop & (position < 3)) begin
+                entry_desc[position] <= entry_desc[(position + 1) % 4];
             end
         end
     end
