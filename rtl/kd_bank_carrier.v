@@ -1,5 +1,6 @@
 module kd_bank_carrier (
     input  wire          clk_core,
+    input  wire          rst_core,
     input  wire          car_rst,
 
     input  wire          st_valid,
@@ -37,6 +38,8 @@ module kd_bank_carrier (
     output wire [6:0]    take_page,
     output wire          candidate_release,
     output wire [6:0]    candidate_page,
+    output wire          extra_release,
+    output wire [6:0]    extra_page,
 
     output wire          drop,
     output wire [1:0]    drop_desc,
@@ -52,7 +55,7 @@ module kd_bank_carrier (
     output wire [1:0]    complete_desc
 );
 
-    // skid and entry registers
+    // skid register behind the registered ready
     reg          skid_valid;
     reg  [127:0] skid_word;
     reg  [9:0]   skid_index;
@@ -64,10 +67,11 @@ module kd_bank_carrier (
     reg  [4:0]   skid_tail;
     reg          skid_parity;
 
+    // entry register, where the page map is read
     reg          entry_valid;
     reg  [127:0] entry_word;
-    reg  [39:0]  entry_slot;
     reg  [3:0]   entry_offset;
+    reg  [39:0]  entry_slot;
     reg          entry_last;
     reg          entry_drop;
     reg  [6:0]   entry_cb_q;
@@ -76,107 +80,165 @@ module kd_bank_carrier (
     reg  [4:0]   entry_tail_q;
     reg          entry_parity_q;
 
+    // lookup register, with the page of its slot if the block has one
+    reg          lookup_valid;
+    reg  [127:0] lookup_word;
+    reg  [3:0]   lookup_offset;
+    reg  [39:0]  lookup_slot;
+    reg          lookup_last;
+    reg          lookup_drop;
+    reg  [6:0]   lookup_cb;
+    reg  [9:0]   lookup_words;
+    reg  [5:0]   lookup_pages;
+    reg  [4:0]   lookup_tail;
+    reg          lookup_parity;
+    reg  [39:0]  lookup_part;
+
     // filling block
     reg          filling;
     reg          block_open;
     reg  [1:0]   block_desc;
+    reg  [3:0]   block_select;
     reg  [5:0]   pages_left;
     reg  [5:0]   pages_mapped;
     reg  [127:0] page_mask;
     reg          spare_valid;
     reg  [6:0]   spare_page;
+    reg          extra_valid;
+    reg  [6:0]   extra_page_q;
 
-    // write register
+    // write queue of two, the head is offered to the banks
     reg          write_full;
     reg  [2:0]   write_bank_q;
     reg  [7:0]   write_row_q;
     reg  [127:0] write_word_q;
     reg          write_last;
     reg  [1:0]   write_desc;
+    reg          second_full;
+    reg  [2:0]   second_bank;
+    reg  [7:0]   second_row;
+    reg  [127:0] second_word;
+    reg          second_last;
+    reg  [1:0]   second_desc;
 
-    // page map lookup: a one-hot slot selects in each descriptor, then the descriptor
-    wire [7:0] slot_entry [0:3];
-    wire [7:0] map_entry;
+    // the carrier reset acts one cycle late here, so a block that finishes in the first
+    // reset cycle stays complete; the staging is already held by car_rst at the port
+    reg  reset_q;
+    wire clear;
+
+    always @(posedge clk_core) begin
+        reset_q <= car_rst;
+    end
+
+    assign clear = reset_q | rst_core;
 
     genvar descriptor;
     genvar slot;
     genvar bit_index;
+    genvar part;
 
-    generate
-        for (descriptor = 0; descriptor < 4; descriptor = descriptor + 1) begin : lookup
-            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : pick
-                wire [39:0] column;
-
-                for (slot = 0; slot < 40; slot = slot + 1) begin : row
-                    if (bit_index == 7) begin : valid_bit
-                        assign column[slot] = entry_slot[slot] & map_valid[40 * descriptor + slot];
-                    end else begin : page_bit
-                        assign column[slot] = entry_slot[slot] & map_page[7 * (40 * descriptor + slot) + bit_index];
-                    end
-                end
-
-                assign slot_entry[descriptor][bit_index] = |column;
-            end
-        end
-    endgenerate
-
-    assign map_entry = slot_entry[block_desc];
-
-    // entry decisions
-    wire write_free;
+    // decisions at the lookup register
     wire drop_ready;
     wire drop_block;
     wire move;
     wire closing;
-    wire consume;
-    wire [6:0] entry_page;
+    wire lookup_leave;
+    wire lookup_free;
+    wire [6:0] write_page;
 
-    assign write_free = !write_full | write_grant;
-    assign drop_ready = entry_valid & entry_drop & !write_full;
+    // the map read ends here: one part per group of eight slots, at most one of them set
+    wire [7:0] map_entry;
+    wire       lookup_hit;
+    wire [6:0] lookup_page;
+
+    assign map_entry = lookup_part[7:0] | lookup_part[15:8] | lookup_part[23:16] | lookup_part[31:24] | lookup_part[39:32];
+    assign lookup_hit = map_entry[7];
+    assign lookup_page = map_entry[6:0];
+
+    // the queue has room when its second place is free, so no bank grant reaches the stages behind it
+    assign drop_ready = lookup_valid & lookup_drop & !write_full;
     assign drop_block = drop_ready & block_open;
-    assign move = entry_valid & !entry_drop & block_open & write_free & (map_entry[7] | spare_valid) & !car_rst;
-    assign take = move & !map_entry[7];
-    assign closing = move & entry_last;
-    assign consume = drop_ready | move;
-    assign entry_page = map_entry[7] ? map_entry[6:0] : spare_page;
+    assign move = lookup_valid & !lookup_drop & block_open & !second_full & (lookup_hit | spare_valid) & !reset_q;
+    assign take = move & !lookup_hit;
+    assign closing = move & lookup_last;
+    assign lookup_leave = drop_ready | move;
+    assign lookup_free = !lookup_valid | lookup_leave;
+    assign write_page = lookup_hit ? lookup_page : spare_page;
 
     assign take_desc = block_desc;
-    assign take_slot = entry_slot;
+    assign take_slot = lookup_slot;
     assign take_page = spare_page;
 
     // admission
-    assign admit_request = entry_valid & !entry_drop & !filling & !car_rst;
-    assign entry_pages = entry_pages_q;
-    assign entry_cb = entry_cb_q;
-    assign entry_words = entry_words_q;
-    assign entry_tail = entry_tail_q;
-    assign entry_parity = entry_parity_q;
+    assign admit_request = lookup_valid & !lookup_drop & !filling & !reset_q;
+    assign entry_pages = lookup_pages;
+    assign entry_cb = lookup_cb;
+    assign entry_words = lookup_words;
+    assign entry_tail = lookup_tail;
+    assign entry_parity = lookup_parity;
     assign reserved = block_open;
     assign outstanding = pages_left;
 
-    // spare page: held only while the reservation still covers it
-    wire left_one;
-    wire left_two;
+    // up to two spare pages, held only while the reservation covers them; the request
+    // comes from registers alone, and two spares keep one take per cycle going
+    wire spare_release;
 
-    assign left_one = pages_left != 6'd0;
-    assign left_two = pages_left > 6'd1;
-    assign refill_request = block_open & !car_rst & !closing & !drop_block & (spare_valid ? (take & left_two) : left_one);
-    assign candidate_release = spare_valid & !take & (closing | drop_block | car_rst);
+    assign refill_request = block_open & !reset_q & !extra_valid & (spare_valid ? (pages_left > 6'd1) : (pages_left != 6'd0));
+    assign spare_release = !block_open | reset_q;
+    assign candidate_release = spare_valid & spare_release;
     assign candidate_page = spare_page;
+    assign extra_release = extra_valid & spare_release;
+    assign extra_page = extra_page_q;
 
     // dropped block
-    assign drop = filling & (car_rst | drop_block);
+    assign drop = filling & (reset_q | drop_block);
     assign drop_desc = block_desc;
     assign drop_mask = page_mask;
     assign drop_count = pages_mapped;
 
     // write port
-    assign write_valid = write_full & !car_rst;
+    assign write_valid = write_full & !reset_q;
     assign write_bank = write_bank_q;
     assign write_row = write_row_q;
     assign write_word = write_word_q;
     assign complete = write_grant & write_last;
     assign complete_desc = write_desc;
+
+    // page map read starts at the entry register: each group of eight slots is reduced
+    // in every descriptor, then the block's descriptor is picked for the group
+    wire [39:0] map_part;
+    wire [39:0] next_part;
+    wire        same_slot;
+    wire        bypass;
+
+    generate
+        for (part = 0; part < 5; part = part + 1) begin : group
+            wire [7:0] group_entry [0:3];
+
+            for (descriptor = 0; descriptor < 4; descriptor = descriptor + 1) begin : source
+                for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : pick
+                    wire [7:0] column;
+
+                    for (slot = 0; slot < 8; slot = slot + 1) begin : row
+                        if (bit_index == 7) begin : valid_bit
+                            assign column[slot] = entry_slot[8 * part + slot] & map_valid[40 * descriptor + 8 * part + slot];
+                        end else begin : page_bit
+                            assign column[slot] = entry_slot[8 * part + slot] & map_page[7 * (40 * descriptor + 8 * part + slot) + bit_index];
+                        end
+                    end
+
+                    assign group_entry[descriptor][bit_index] = |column;
+                end
+            end
+
+            assign map_part[8 * part +: 8] = ({8{block_select[0]}} & group_entry[0]) | ({8{block_select[1]}} & group_entry[1]) | ({8{block_select[2]}} & group_entry[2]) | ({8{block_select[3]}} & group_entry[3]);
+        end
+    endgenerate
+
+    // the page taken this cycle is not in the map yet
+    assign same_slot = |(entry_slot & lookup_slot);
+    assign bypass = take & same_slot;
+    assign next_part = bypass ? {32'd0, 1'b1, spare_page} : map_part;
 
     // staging handshake
     wire accept;
@@ -184,6 +246,9 @@ module kd_bank_carrier (
     wire [5:0]  load_index;
     wire [39:0] load_slot;
 
+    assign st_ready = !skid_valid & !car_rst & !reset_q;
+    assign accept = st_valid & st_ready;
+    assign entry_free = !entry_valid | lookup_free;
     assign load_index = skid_valid ? skid_index[9:4] : st_index[9:4];
 
     generate
@@ -194,12 +259,8 @@ module kd_bank_carrier (
         end
     endgenerate
 
-    assign st_ready = !skid_valid & !car_rst;
-    assign accept = st_valid & st_ready;
-    assign entry_free = !entry_valid | consume;
-
     always @(posedge clk_core) begin
-        if (car_rst) begin
+        if (clear) begin
             skid_valid <= 1'b0;
         end else if (entry_free) begin
             skid_valid <= 1'b0;
@@ -208,8 +269,9 @@ module kd_bank_carrier (
         end
     end
 
+    // the skid takes every accepted entry and counts only when the entry register is busy
     always @(posedge clk_core) begin
-        if (!entry_free & accept) begin
+        if (accept) begin
             skid_word <= st_word;
             skid_index <= st_index;
             skid_last <= st_last;
@@ -223,7 +285,7 @@ module kd_bank_carrier (
     end
 
     always @(posedge clk_core) begin
-        if (car_rst) begin
+        if (clear) begin
             entry_valid <= 1'b0;
         end else if (entry_free) begin
             entry_valid <= skid_valid | accept;
@@ -260,9 +322,42 @@ module kd_bank_carrier (
         end
     end
 
+    // lookup register
+    always @(posedge clk_core) begin
+        if (clear) begin
+            lookup_valid <= 1'b0;
+        end else if (lookup_free) begin
+            lookup_valid <= entry_valid;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (lookup_free & entry_valid) begin
+            lookup_word <= entry_word;
+            lookup_offset <= entry_offset;
+            lookup_slot <= entry_slot;
+            lookup_last <= entry_last;
+            lookup_drop <= entry_drop;
+            lookup_cb <= entry_cb_q;
+            lookup_words <= entry_words_q;
+            lookup_pages <= entry_pages_q;
+            lookup_tail <= entry_tail_q;
+            lookup_parity <= entry_parity_q;
+        end
+    end
+
+    // a newly admitted block starts with an empty map, whatever was read before
+    always @(posedge clk_core) begin
+        if (lookup_free & entry_valid) begin
+            lookup_part <= next_part;
+        end else if (admit) begin
+            lookup_part <= 40'd0;
+        end
+    end
+
     // block state
     always @(posedge clk_core) begin
-        if (car_rst) begin
+        if (clear) begin
             filling <= 1'b0;
             block_open <= 1'b0;
             pages_left <= 6'd0;
@@ -270,7 +365,7 @@ module kd_bank_carrier (
         end else if (admit) begin
             filling <= 1'b1;
             block_open <= 1'b1;
-            pages_left <= entry_pages_q;
+            pages_left <= lookup_pages;
             pages_mapped <= 6'd0;
         end else begin
             if (drop_block | complete) begin
@@ -291,6 +386,7 @@ module kd_bank_carrier (
     always @(posedge clk_core) begin
         if (admit) begin
             block_desc <= admit_desc;
+            block_select <= 4'd1 << admit_desc;
         end
     end
 
@@ -311,40 +407,81 @@ module kd_bank_carrier (
         end
     end
 
+    // a take shifts the extra spare forward, a refill fills the first free place behind it
+    wire spare_fill;
+    wire extra_fill;
+
+    assign spare_fill = refill & (take ? !extra_valid : !spare_valid);
+    assign extra_fill = refill & (take ? extra_valid : spare_valid);
+
     always @(posedge clk_core) begin
-        if (car_rst) begin
+        if (clear | spare_release) begin
             spare_valid <= 1'b0;
-        end else if (refill) begin
-            spare_valid <= 1'b1;
-        end else if (take | candidate_release) begin
-            spare_valid <= 1'b0;
+            extra_valid <= 1'b0;
+        end else begin
+            spare_valid <= take ? (extra_valid | refill) : (spare_valid | refill);
+            extra_valid <= take ? extra_fill : (extra_valid | extra_fill);
         end
     end
 
     always @(posedge clk_core) begin
-        if (refill) begin
+        if (spare_fill) begin
             spare_page <= refill_page;
-        end
-    end
-
-    // write register, one entry in order
-    always @(posedge clk_core) begin
-        if (car_rst) begin
-            write_full <= 1'b0;
-        end else if (move) begin
-            write_full <= 1'b1;
-        end else if (write_grant) begin
-            write_full <= 1'b0;
+        end else if (take) begin
+            spare_page <= extra_page_q;
         end
     end
 
     always @(posedge clk_core) begin
-        if (move) begin
-            write_bank_q <= entry_offset[2:0];
-            write_row_q <= {entry_page, entry_offset[3]};
-            write_word_q <= entry_word;
-            write_last <= entry_last;
-            write_desc <= block_desc;
+        if (extra_fill) begin
+            extra_page_q <= refill_page;
+        end
+    end
+
+    // write queue, in entry order
+    wire write_pop;
+    wire head_load;
+    wire second_load;
+
+    assign write_pop = write_grant;
+    assign head_load = (write_pop & (second_full | move)) | (!write_full & move);
+    assign second_load = move & write_full & !write_pop;
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            write_full <= 1'b0;
+            second_full <= 1'b0;
+        end else begin
+            write_full <= write_pop ? (second_full | move) : (write_full | move);
+            second_full <= second_full ? !write_pop : second_load;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (head_load) begin
+            if (second_full) begin
+                write_bank_q <= second_bank;
+                write_row_q <= second_row;
+                write_word_q <= second_word;
+                write_last <= second_last;
+                write_desc <= second_desc;
+            end else begin
+                write_bank_q <= lookup_offset[2:0];
+                write_row_q <= {write_page, lookup_offset[3]};
+                write_word_q <= lookup_word;
+                write_last <= lookup_last;
+                write_desc <= block_desc;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (second_load) begin
+            second_bank <= lookup_offset[2:0];
+            second_row <= {write_page, lookup_offset[3]};
+            second_word <= lookup_word;
+            second_last <= lookup_last;
+            second_desc <= block_desc;
         end
     end
 

@@ -94,6 +94,8 @@ module kd_bank_ctrl (
     wire [6:0]    take_page_a;
     wire          candidate_release_a;
     wire [6:0]    candidate_page_a;
+    wire          extra_release_a;
+    wire [6:0]    extra_page_a;
     wire          drop_a;
     wire [1:0]    drop_desc_a;
     wire [127:0]  drop_mask_a;
@@ -125,6 +127,8 @@ module kd_bank_ctrl (
     wire [6:0]    take_page_b;
     wire          candidate_release_b;
     wire [6:0]    candidate_page_b;
+    wire          extra_release_b;
+    wire [6:0]    extra_page_b;
     wire          drop_b;
     wire [1:0]    drop_desc_b;
     wire [127:0]  drop_mask_b;
@@ -139,6 +143,7 @@ module kd_bank_ctrl (
 
     kd_bank_carrier u_carrier_a (
         .clk_core          (clk_core),
+        .rst_core          (rst_core),
         .car_rst           (car_rst_a),
         .st_valid          (st_a_valid),
         .st_word           (st_a_word),
@@ -172,6 +177,8 @@ module kd_bank_ctrl (
         .take_page         (take_page_a),
         .candidate_release (candidate_release_a),
         .candidate_page    (candidate_page_a),
+        .extra_release     (extra_release_a),
+        .extra_page        (extra_page_a),
         .drop              (drop_a),
         .drop_desc         (drop_desc_a),
         .drop_mask         (drop_mask_a),
@@ -187,6 +194,7 @@ module kd_bank_ctrl (
 
     kd_bank_carrier u_carrier_b (
         .clk_core          (clk_core),
+        .rst_core          (rst_core),
         .car_rst           (car_rst_b),
         .st_valid          (st_b_valid),
         .st_word           (st_b_word),
@@ -220,6 +228,8 @@ module kd_bank_ctrl (
         .take_page         (take_page_b),
         .candidate_release (candidate_release_b),
         .candidate_page    (candidate_page_b),
+        .extra_release     (extra_release_b),
+        .extra_page        (extra_page_b),
         .drop              (drop_b),
         .drop_desc         (drop_desc_b),
         .drop_mask         (drop_mask_b),
@@ -234,36 +244,15 @@ module kd_bank_ctrl (
     );
 
     // spare pages, A from the low end and B from the high end
-    wire [127:0] free_map_reversed;
-    wire         found_a;
-    wire [6:0]   search_a;
-    wire         found_b;
-    wire [6:0]   search_b;
+    wire       found;
+    wire       several;
+    wire [6:0] low_page;
+    wire [6:0] high_page;
 
-    genvar page;
-
-    generate
-        for (page = 0; page < 128; page = page + 1) begin : reverse
-            assign free_map_reversed[page] = free_map[127 - page];
-        end
-    endgenerate
-
-    kd_page_search u_search_a (
-        .pages (free_map),
-        .found (found_a),
-        .page  (search_a)
-    );
-
-    kd_page_search u_search_b (
-        .pages (free_map_reversed),
-        .found (found_b),
-        .page  (search_b)
-    );
-
-    assign refill_page_a = search_a;
-    assign refill_page_b = ~search_b;
-    assign refill_a = refill_request_a & found_a;
-    assign refill_b = refill_request_b & found_b & !(refill_a & (refill_page_a == refill_page_b));
+    assign refill_page_a = low_page;
+    assign refill_page_b = high_page;
+    assign refill_a = refill_request_a & found;
+    assign refill_b = refill_request_b & found & !(refill_a & !several);
 
     // free map
     wire [127:0] refill_pages_a;
@@ -271,8 +260,12 @@ module kd_bank_ctrl (
     wire [127:0] returned_page;
     wire [127:0] released_page_a;
     wire [127:0] released_page_b;
+    wire [127:0] released_extra_a;
+    wire [127:0] released_extra_b;
     wire [127:0] taken_pages;
+    wire [127:0] search_pages;
     wire [127:0] given_pages;
+    wire         refill_any;
 
     kd_page_decode u_decode_refill_a (
         .enable (refill_a),
@@ -304,8 +297,35 @@ module kd_bank_ctrl (
         .pages  (released_page_b)
     );
 
+    kd_page_decode u_decode_extra_a (
+        .enable (extra_release_a),
+        .page   (extra_page_a),
+        .pages  (released_extra_a)
+    );
+
+    kd_page_decode u_decode_extra_b (
+        .enable (extra_release_b),
+        .page   (extra_page_b),
+        .pages  (released_extra_b)
+    );
+
     assign taken_pages = refill_pages_a | refill_pages_b;
-    assign given_pages = returned_page | released_page_a | released_page_b | ({128{drop_a}} & drop_mask_a) | ({128{drop_b}} & drop_mask_b);
+    assign given_pages = returned_page | released_page_a | released_page_b | released_extra_a | released_extra_b | ({128{drop_a}} & drop_mask_a) | ({128{drop_b}} & drop_mask_b);
+    assign search_pages = free_map & ~taken_pages;
+    assign refill_any = refill_a | refill_b;
+
+    // the search result arrives two cycles later, so it starts from the free map
+    // without this cycle's refills, and a refill in the next cycle drops that result
+    kd_page_search u_search (
+        .clk_core  (clk_core),
+        .rst_core  (rst_core),
+        .pages     (search_pages),
+        .hold      (refill_any),
+        .found     (found),
+        .several   (several),
+        .low_page  (low_page),
+        .high_page (high_page)
+    );
 
     always @(posedge clk_core) begin
         if (rst_core) begin
@@ -341,17 +361,30 @@ module kd_bank_ctrl (
     // admission: own pages, plus a full block for an idle other carrier
     wire [7:0] need_a;
     wire [7:0] need_b;
-    wire       room_a;
-    wire       room_b;
     wire [3:0] desc_free;
     wire       desc_any;
     wire [1:0] desc_low;
     wire [1:0] desc_high;
+    reg        room_a;
+    reg        room_b;
+    reg        waiting_a;
+    reg        waiting_b;
+    reg        reserved_a_q;
+    reg        reserved_b_q;
 
     assign need_a = {2'd0, entry_pages_a} + (reserved_b ? {2'd0, outstanding_b} : GUARD_PAGES);
     assign need_b = {2'd0, entry_pages_b} + (reserved_a ? {2'd0, outstanding_a} : GUARD_PAGES);
-    assign room_a = free_count >= need_a;
-    assign room_b = free_count >= need_b;
+
+    // the check is registered; the room can only shrink in between when the other
+    // carrier's reservation ends, so that cycle admits nothing
+    always @(posedge clk_core) begin
+        room_a <= free_count >= need_a;
+        room_b <= free_count >= need_b;
+        waiting_a <= admit_request_a;
+        waiting_b <= admit_request_b;
+        reserved_a_q <= reserved_a;
+        reserved_b_q <= reserved_b;
+    end
 
     assign desc_free = ~desc_busy;
     assign desc_any = |desc_free;
@@ -359,8 +392,8 @@ module kd_bank_ctrl (
     assign desc_high = desc_free[3] ? 2'd3 : (desc_free[2] ? 2'd2 : (desc_free[1] ? 2'd1 : 2'd0));
 
     // carrier A first; its own check already leaves 40 pages for B
-    assign admit_a = admit_request_a & room_a & desc_any;
-    assign admit_b = admit_request_b & (room_b | admit_a) & desc_any & !(admit_a & (desc_low == desc_high));
+    assign admit_a = admit_request_a & waiting_a & room_a & desc_any & !(reserved_b_q & !reserved_b);
+    assign admit_b = admit_request_b & waiting_b & (room_b | admit_a) & desc_any & !(admit_a & (desc_low == desc_high)) & !(reserved_a_q & !reserved_a);
     assign admit_desc_a = desc_low;
     assign admit_desc_b = desc_high;
 
@@ -373,13 +406,24 @@ module kd_bank_ctrl (
     wire [3:0]   take_desc_onehot_a;
     wire [3:0]   take_desc_onehot_b;
 
-    assign admit_onehot_a = {3'd0, admit_a} << admit_desc_a;
-    assign admit_onehot_b = {3'd0, admit_b} << admit_desc_b;
+    genvar descriptor;
+    genvar slot;
+
+    generate
+        for (descriptor = 0; descriptor < 4; descriptor = descriptor + 1) begin : decode
+            localparam [1:0] INDEX = descriptor;
+
+            assign admit_onehot_a[descriptor] = admit_a & (admit_desc_a == INDEX);
+            assign admit_onehot_b[descriptor] = admit_b & (admit_desc_b == INDEX);
+            assign drop_onehot[descriptor] = (drop_a & (drop_desc_a == INDEX)) | (drop_b & (drop_desc_b == INDEX));
+            assign release_onehot[descriptor] = release_valid & (release_desc == INDEX);
+            assign take_desc_onehot_a[descriptor] = take_a & (take_desc_a == INDEX);
+            assign take_desc_onehot_b[descriptor] = take_b & (take_desc_b == INDEX);
+        end
+    endgenerate
+
     assign admit_onehot = admit_onehot_a | admit_onehot_b;
-    assign drop_onehot = ({3'd0, drop_a} << drop_desc_a) | ({3'd0, drop_b} << drop_desc_b);
-    assign release_onehot = {3'd0, release_valid} << release_desc;
-    assign take_desc_onehot_a = {3'd0, take_a} << take_desc_a;
-    assign take_desc_onehot_b = {3'd0, take_b} << take_desc_b;
+
     always @(posedge clk_core) begin
         if (rst_core) begin
             desc_busy <= 4'd0;
@@ -387,9 +431,6 @@ module kd_bank_ctrl (
             desc_busy <= admit_onehot | (desc_busy & ~drop_onehot & ~release_onehot);
         end
     end
-
-    genvar descriptor;
-    genvar slot;
 
     generate
         for (descriptor = 0; descriptor < 4; descriptor = descriptor + 1) begin : fields

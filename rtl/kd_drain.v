@@ -284,6 +284,8 @@ module kd_drain (
     end
 
     // output stage: dq_ready reaches only load enables
+    // every east word is written at the tail, and the tail moves only when the word stays,
+    // so the wide buffer enables do not wait for dq_ready
     wire load_out;
     wire buffer_held;
     wire push;
@@ -300,7 +302,7 @@ module kd_drain (
     assign head_next = (buffer_head == BUFFER_WORDS - 3'd1) ? 3'd0 : buffer_head + 3'd1;
     assign tail_next = (buffer_tail == BUFFER_WORDS - 3'd1) ? 3'd0 : buffer_tail + 3'd1;
     assign head_word = buffer_word[buffer_head];
-    assign buffer_write = {4'd0, push} << buffer_tail;
+    assign buffer_write = {4'd0, east_valid} << buffer_tail;
 
     integer entry;
 
@@ -350,9 +352,19 @@ module kd_drain (
         if (load_out) begin
             if (buffer_held) begin
                 out_llr <= head_word[127:0];
-                out_tag <= head_word[143:128];
             end else begin
                 out_llr <= east_llr;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            out_tag <= 16'd0;
+        end else if (load_out) begin
+            if (buffer_held) begin
+                out_tag <= head_word[143:128];
+            end else begin
                 out_tag <= east_tag;
             end
         end
