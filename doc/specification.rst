@@ -365,8 +365,8 @@ Timing: the core clock is 909 ps at SS with 5% OCV and 27 ps uncertainty, so abo
 Ports by unit
 ~~~~~~~~~~~~~
 
-- kd_clock_reset: in clk_core, rst_core_n, test_mode, act_a, act_b, srst_req_a, srst_req_b; out rst_core, car_rst_a, car_rst_b, clk_car_a, clk_car_b, srst_ack_a, srst_ack_b, active_a, active_b.
-- kd_re_fifo (u_re_fifo_a/_b): in clk_core, clk_car, car_rst, re_valid, re_data[79:0]; out re_ready; out fifo_valid, fifo_data[79:0]; in fifo_ready (carrier side, pop); out not_empty (core), last_written (core pulse: an entry with bit 79 was written), last_dropped (core pulse: a last-of-slot RE was discarded at the write side).
+- kd_clock_reset: in clk_core, rst_core_n, test_mode, act_a, act_b, srst_req_a, srst_req_b; out rst_core, car_rst_a, car_rst_b, car_rst_next_a, car_rst_next_b (the D inputs of the car_rst_x registers: the values car_rst_x takes at the next core edge), clk_car_a, clk_car_b, srst_ack_a, srst_ack_b, active_a, active_b.
+- kd_re_fifo (u_re_fifo_a/_b): in clk_core, clk_car, car_rst, car_rst_next (car_rst_next_x, which loads the re_ready register low one core cycle ahead of car_rst, so that re_ready is low in every core cycle of car_rst), re_valid, re_data[79:0]; out re_ready; out fifo_valid, fifo_data[79:0]; in fifo_ready (carrier side, pop); out not_empty (core), last_written (core pulse: an entry with bit 79 was written), last_dropped (core pulse: a last-of-slot RE was discarded at the write side).
 - kd_weight_ctrl (u_weight_ctrl): in clk_core, rst_core, car_rst_a, car_rst_b, wl_valid, wl_carrier, wl_first, wl_addr[7:0], wl_data[127:0]; out wl_ready; per carrier x: in wt_x_req (toggle), wt_x_row[7:0] (held), wt_x_pass (toggle); out wt_x_ack (toggle), wt_x_data[127:0] (held); in last_written_x, last_dropped_x; out slot_open_x. Contains u_weight_a and u_weight_b (kd_sram_256x128).
 - kd_equalizer (u_equalizer_a/_b, carrier clock): in clk_car, car_rst, fifo_valid, fifo_data[79:0]; out fifo_ready; in cfg_qm[1:0], cfg_layers, cfg_cinit[30:0], cfg_cb_count[6:0], cfg_e_small[13:0], cfg_e_large[13:0], cfg_n_small[6:0] (committed set, core registers); out set0_qm[1:0], set0_layers, set0_cinit[30:0], set0_cb_count[6:0], set0_e_small[13:0], set0_e_large[13:0], set0_n_small[6:0] and the same set1_*; out wt_req, wt_row[7:0], wt_pass; in wt_ack, wt_data[127:0]; in down_holds[1:0] (bit p: a later stage still holds an item or an unfinished block of slot parity p); out eq_valid, eq_sym, eq_first, eq_end, eq_parity, eq_i[15:0], eq_q[15:0], eq_scale[15:0]; in eq_ready; out busy.
 - kd_demapper (u_demapper_a/_b): in clk_car, car_rst, eq_valid, eq_sym, eq_first, eq_end, eq_parity, eq_i[15:0], eq_q[15:0], eq_scale[15:0], set0_qm[1:0], set1_qm[1:0]; out eq_ready; out dm_valid, dm_sym, dm_first, dm_end, dm_parity, dm_llr[63:0] (LLR i in bits 8i+7:8i, lanes >= Qm zero); in dm_ready; out holds[1:0], busy.

@@ -47,6 +47,8 @@ module kahala_demap #(
     wire          rst_core;
     wire          car_rst_a;
     wire          car_rst_b;
+    wire          car_rst_next_a;
+    wire          car_rst_next_b;
     wire          clk_car_a;
     wire          clk_car_b;
     wire          act_a;
@@ -279,6 +281,8 @@ module kahala_demap #(
         .rst_core   (rst_core),
         .car_rst_a  (car_rst_a),
         .car_rst_b  (car_rst_b),
+        .car_rst_next_a (car_rst_next_a),
+        .car_rst_next_b (car_rst_next_b),
         .clk_car_a  (clk_car_a),
         .clk_car_b  (clk_car_b),
         .srst_ack_a (srst_ack_a),
@@ -339,6 +343,7 @@ module kahala_demap #(
         .clk_core     (clk_core),
         .clk_car      (clk_car_a),
         .car_rst      (car_rst_a),
+        .car_rst_next (car_rst_next_a),
         .re_valid     (re_a_valid),
         .re_data      (re_a_data),
         .re_ready     (re_a_ready),
@@ -491,6 +496,7 @@ module kahala_demap #(
         .clk_core     (clk_core),
         .clk_car      (clk_car_b),
         .car_rst      (car_rst_b),
+        .car_rst_next (car_rst_next_b),
         .re_valid     (re_b_valid),
         .re_data      (re_b_data),
         .re_ready     (re_b_ready),

@@ -9,6 +9,8 @@ module kd_clock_reset (
     output reg  rst_core,
     output reg  car_rst_a,
     output reg  car_rst_b,
+    output wire car_rst_next_a,
+    output wire car_rst_next_b,
     output wire clk_car_a,
     output wire clk_car_b,
     output reg  srst_ack_a,
@@ -54,11 +56,15 @@ module kd_clock_reset (
                          (srst_req_b && !srst_ack_b) ? SOFT_RESET_CYCLES :
                          4'd0;
 
+    // car_rst_next lets the fifo ready registers fall in the first cycle of car_rst
+    assign car_rst_next_a = reset_pin | (soft_next_a != 4'd0);
+    assign car_rst_next_b = reset_pin | (soft_next_b != 4'd0);
+
     always @(posedge clk_core) begin
         soft_count_a <= soft_next_a;
         soft_count_b <= soft_next_b;
-        car_rst_a <= reset_pin | (soft_next_a != 4'd0);
-        car_rst_b <= reset_pin | (soft_next_b != 4'd0);
+        car_rst_a <= car_rst_next_a;
+        car_rst_b <= car_rst_next_b;
     end
 
     // acknowledge held until the request falls

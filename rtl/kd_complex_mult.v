@@ -1,6 +1,3 @@
-// Full-precision complex product of a 12-bit weight and a 16-bit sample.
-// (w_i + j w_q)(y_i + j y_q) = (w_i y_i - w_q y_q) + j (w_i y_q + w_q y_i).
-// Each real product is at most 2^26 in magnitude, so 29 bits hold each part.
 module kd_complex_mult (
     input  wire [23:0] weight,
     input  wire [31:0] sample,

@@ -1,17 +1,3 @@
-// Max-log demapper of one carrier (carrier clock).
-//
-// LLR i of a layer-symbol uses v = I for even i and v = Q for odd i, level
-// k = i / 2, with the distance terms d0 = v, d1 = T1 - |v|,
-// d2 = T2 - ||v| - T1|, d3 = T3 - |||v| - T1| - T2|, and
-// LLR = sat127(floor(d_k * scale / 2^12)).
-// The scale is unsigned, so d_k * scale is computed exactly from the scaled
-// sample and scaled thresholds: d0 s = v s, d1 s = T1 s - |v s|,
-// d2 s = T2 s - |d1 s|, d3 s = T3 s - |d2 s|. This needs two variable
-// multipliers per layer-symbol instead of eight.
-//
-// Pipeline: input skid register (eq_ready is registered), stage 1 (products),
-// stage 2 (d1, d2 and the LLRs of levels 0 to 2), output register (d3, lanes
-// at or above Qm cleared).
 module kd_demapper (
     input  wire        clk_car,
     input  wire        car_rst,
@@ -39,10 +25,8 @@ module kd_demapper (
 
     localparam QM_16QAM  = 2'd1;
     localparam QM_256QAM = 2'd3;
-    // thresholds at unit power 4096: 16QAM 2591; 64QAM 2528, 1264;
-    // 256QAM 2513, 1257, 628
 
-    // ------------------------------------------------------------ input skid
+    // input skid
 
     reg        ready_q;
     reg        skid_valid_q;
@@ -94,7 +78,9 @@ module kd_demapper (
         end
     end
 
-    // ------------------------------------------------------ stage 1: products
+    // stage 1 products
+    // scaling the sample and the thresholds instead of each distance is exact, as the
+    // scale is unsigned, and needs two multipliers instead of eight
 
     reg        s1_valid_q;
     reg        s1_sym_q;
@@ -111,12 +97,12 @@ module kd_demapper (
     wire signed [16:0] scale_signed = {1'b0, in_scale};
     wire signed [15:0] in_i_signed  = in_i;
     wire signed [15:0] in_q_signed  = in_q;
-    // |v| * scale < 2^31, so the signed product fits 32 bits
+    // |v| * scale is below 2^31, so the signed product fits 32 bits
     wire signed [31:0] product_i = in_i_signed * scale_signed;
     wire signed [31:0] product_q = in_q_signed * scale_signed;
 
-    // scaled first threshold: 2528 s = 2048 s + 512 s - 32 s, and
-    // 2591 s = 2528 s + 63 s (16QAM), 2513 s = 2528 s - 15 s (256QAM)
+    // thresholds at unit power 4096: 2528 s = 2048 s + 512 s - 32 s,
+    // 2591 s = 2528 s + 63 s for 16QAM and 2513 s = 2528 s - 15 s for 256QAM
     wire [27:0] scale_28    = {12'd0, in_scale};
     wire [27:0] scaled_2528 = (scale_28 << 11) + (scale_28 << 9) - (scale_28 << 5);
     wire [27:0] t1_adjust   = (in_qm == QM_16QAM) ? ((scale_28 << 6) - scale_28) :
@@ -149,9 +135,9 @@ module kd_demapper (
         end
     end
 
-    // ---------------------------------------------- stage 2: levels 0 to 2
+    // stage 2 levels 0 to 2
 
-    // t - |x| for a signed x: t + x when x is negative, t - x otherwise
+    // t - |x| for a signed x
     function [32:0] minus_abs;
         input [32:0] threshold;
         input [32:0] x;
@@ -162,8 +148,7 @@ module kd_demapper (
         end
     endfunction
 
-    // sat127(floor(x / 2^12)) of a 33-bit signed x
-    // (the low bits of x are dropped by the division)
+    // sat127(floor(x / 2^12))
     /* verilator lint_off UNUSEDSIGNAL */
     function [7:0] llr_of;
         input [32:0] x;
@@ -191,9 +176,8 @@ module kd_demapper (
     reg [32:0] s2_d2q_q;
     reg [25:0] s2_t3_q;
 
-    // the other scaled thresholds follow exactly from the first:
-    // 1264 s = 2528 s / 2, 1257 s = (2513 s + s) / 2, 628 s = (1257 s - s) / 2
-    // (the sums are even; for other modulations the unused values are wrong)
+    // the halvings 1264 s = 2528 s / 2, 1257 s = (2513 s + s) / 2 and 628 s = (1257 s - s) / 2
+    // are exact because the sums are even, and values a modulation does not use are wrong
     wire [1:0]  s1_qm   = s1_parity_q ? set1_qm : set0_qm;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [27:0] t2_sum  = s1_t1_q + ((s1_qm == QM_256QAM) ? {12'd0, s1_scale_q} : 28'd0);
@@ -235,7 +219,7 @@ module kd_demapper (
         end
     end
 
-    // ---------------------------------------------- stage 3: level 3, output
+    // stage 3 level 3 and output
 
     reg        s3_valid_q;
     reg        s3_sym_q;
@@ -248,7 +232,7 @@ module kd_demapper (
     wire [32:0] d3q = minus_abs({7'd0, s2_t3_q}, s2_d2q_q);
 
     wire [1:0] s2_qm = s2_parity_q ? set1_qm : set0_qm;
-    // Qm = 2, 4, 6, 8: lanes 0-1, 0-3, 0-5 or 0-7 carry LLRs
+    // lanes below Qm carry LLRs
     wire [63:0] lane_mask = {{16{s2_qm == 2'd3}}, {16{s2_qm >= 2'd2}}, {16{s2_qm != 2'd0}}, 16'hffff};
     wire [63:0] s2_all    = {llr_of(d3q), llr_of(d3i), s2_llr_q};
 
@@ -276,7 +260,7 @@ module kd_demapper (
         end
     end
 
-    // ---------------------------------------------------------------- outputs
+    // outputs
 
     assign eq_ready  = ready_q;
     assign dm_valid  = s3_valid_q;

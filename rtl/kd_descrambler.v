@@ -1,16 +1,3 @@
-// Descrambler of one carrier (carrier clock).
-//
-// c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2, TS 38.211 section 5.2.1, with
-// x1(0) = 1, x1(1..30) = 0 and x2(0..30) the bits of the slot's c_init.
-// The state is a window of 31 bits of each sequence, bit i holding
-// x(m + i). At the slot's first item the window is set to m = 1600: for x1 a
-// constant, for x2 a fixed GF(2) matrix applied to c_init. Both are computed
-// by constant functions that synthesis folds, so the start costs no cycle.
-// Each layer-symbol uses c(n .. n + Qm - 1) from the low window bits, negates
-// LLR i where c(n + i) is 1 and advances the window by Qm. Tokens leave the
-// window where it is.
-//
-// Pipeline: input skid register (dm_ready is registered), output register.
 module kd_descrambler (
     input  wire        clk_car,
     input  wire        car_rst,
@@ -38,9 +25,9 @@ module kd_descrambler (
 
     localparam NC = 1600;
 
-    // ------------------------------------------------------- sequence algebra
+    // sequence windows, bit i holding x(m + i)
 
-    // one step of x1: x1(n + 31) = x1(n + 3) + x1(n)
+    // one step of x1
     function [30:0] x1_step;
         input [30:0] window;
         begin
@@ -48,7 +35,7 @@ module kd_descrambler (
         end
     endfunction
 
-    // one step of x2: x2(n + 31) = x2(n + 3) + x2(n + 2) + x2(n + 1) + x2(n)
+    // one step of x2
     function [30:0] x2_step;
         input [30:0] window;
         begin
@@ -56,7 +43,7 @@ module kd_descrambler (
         end
     endfunction
 
-    // x1 window at m = steps, from x1(0) = 1
+    // x1 window at m = steps
     function [30:0] x1_start_window;
         input integer steps;
         integer n;
@@ -70,8 +57,8 @@ module kd_descrambler (
         end
     endfunction
 
-    // x2 window at m = steps as a GF(2) matrix on c_init: row i (bits
-    // 31 i + 30 to 31 i) selects the c_init bits whose sum is x2(steps + i)
+    // x2 window at m = steps as a GF(2) matrix on c_init, row i
+    // selecting the c_init bits whose sum is x2(steps + i)
     function [31*31-1:0] x2_start_rows;
         input integer steps;
         integer n;
@@ -90,6 +77,7 @@ module kd_descrambler (
         end
     endfunction
 
+    // the windows at m = 1600 are constants that synthesis folds, so a slot start costs no cycle
     localparam [30:0]      X1_START = x1_start_window(NC);
     localparam [31*31-1:0] X2_ROWS  = x2_start_rows(NC);
 
@@ -103,7 +91,7 @@ module kd_descrambler (
         end
     endfunction
 
-    // advance by Qm = 2, 4, 6 or 8 steps
+    // advance by Qm steps
     function [30:0] x1_advance;
         input [30:0] window;
         input [1:0]  qm;
@@ -136,7 +124,7 @@ module kd_descrambler (
         end
     endfunction
 
-    // ------------------------------------------------------------ input skid
+    // input skid
 
     reg        ready_q;
     reg        skid_valid_q;
@@ -182,7 +170,7 @@ module kd_descrambler (
         end
     end
 
-    // ------------------------------------------------------------ descramble
+    // descramble
 
     reg [30:0] x1_q;
     reg [30:0] x2_q;
@@ -252,7 +240,7 @@ module kd_descrambler (
         end
     end
 
-    // ---------------------------------------------------------------- outputs
+    // outputs
 
     assign dm_ready  = ready_q;
     assign ds_valid  = out_valid_q;

@@ -1,19 +1,3 @@
-// Equalizer of one carrier (carrier clock), with the weight fetch and the
-// per-slot configuration sets.
-//
-// Items move from the FIFO head through a two-entry lookahead (q1, q2) into
-// the fetch stage (f), where an RE waits until its weight row is held in one
-// of two row registers. Rows are requested ahead of need from the items in
-// f, q2, q1 and the FIFO head, one request at a time, as a toggle to the
-// weight control in core. From f each layer is issued into the product stage
-// (p, EQ_CMULT complex multipliers) and then summed, shifted and saturated
-// into the output register (eq_*).
-//
-// EQ_CMULT: 2 (as built): one layer per carrier cycle, f issues layer 0 then
-// layer 1. 3 behaves as 2 (the third multiplier would stay idle, so it is not
-// built). 4: both layers of an RE are computed in one cycle and leave p one
-// per cycle. 1: one complex multiplier computes the two antenna terms of a
-// layer in two cycles (half the throughput).
 module kd_equalizer #(
     parameter EQ_CMULT = 2
 ) (
@@ -61,13 +45,14 @@ module kd_equalizer #(
     output wire         busy
 );
 
+    // EQ_CMULT = 3 builds two multipliers, since a third would stay idle
     localparam HALF_MODE = (EQ_CMULT == 1);
     localparam WHOLE_RE  = (EQ_CMULT >= 4);
 
     // lookahead item: {last, first, marker, row[7:0], y1 Q, y1 I, y0 Q, y0 I}
     localparam ITEM_W = 75;
 
-    // --------------------------------------------------------------- registers
+    // registers
 
     reg              q1_valid_q;
     reg [ITEM_W-1:0] q1_item_q;
@@ -129,9 +114,9 @@ module kd_equalizer #(
     reg [15:0]       o_q_q;
     reg [15:0]       o_scale_q;
 
-    // ---------------------------------------------------------- item fields
+    // item fields
 
-    // the symbol index (76:73) and the PRB's low bit are not needed here
+    // the symbol index (76:73) and the low PRB bit (64) are unused
     /* verilator lint_off UNUSEDSIGNAL */
     wire [79:0] h_fields = fifo_data;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -152,7 +137,7 @@ module kd_equalizer #(
     wire        h_marker  = h_item[72];
     wire [7:0]  h_row     = h_item[71:64];
 
-    // ------------------------------------------------------------- row hits
+    // row hits
 
     wire f_hit0  = row_valid_q[0] & (row_id0_q == f_row);
     wire f_hit1  = row_valid_q[1] & (row_id1_q == f_row);
@@ -165,12 +150,11 @@ module kd_equalizer #(
 
     wire f_data = f_valid_q & ~f_marker;
 
-    // the held-row slot of the item in f is a register (set from the item's
-    // hit in q2, or from its own hit once its row has arrived), so the
-    // multiplier operands come from registers through two muxes
+    // the row slot of f is a register, set from its hit in q2 or when its row
+    // arrives, so the multiplier operands come from registers through two muxes
     wire [127:0] f_row_data = f_slot_q ? row_data1_q : row_data0_q;
 
-    // ------------------------------------------------------ slot boundaries
+    // slot boundaries
 
     wire slot_layers = parity_q ? set1_layers_q : set0_layers_q;
     wire new_parity  = ~parity_q;
@@ -185,15 +169,14 @@ module kd_equalizer #(
     wire f_start      = f_need_start & ~down_holds[new_parity] & ~eq_holds[new_parity];
     wire f_ready      = f_valid_q & (~f_first | f_started_q);
 
-    // ---------------------------------------------------------- issue to p
+    // dispatch to p
 
     wire o_advance;
     wire p_advance;
 
-    // the step that completes the RE in f: its last layer (or, with four
-    // multipliers, the only step)
+    // last step of the RE in f
     wire f_last_layer = WHOLE_RE ? 1'b1 : (f_layer_q == slot_layers);
-    // with one multiplier, the first half of each layer goes to an accumulator
+    // one-multiplier half step
     wire f_half_step  = HALF_MODE & f_ready & ~f_marker & f_have_q & ~f_half_q;
     wire f_full_step  = ~HALF_MODE | f_half_q;
 
@@ -211,7 +194,7 @@ module kd_equalizer #(
     wire p_end_in   = f_last & (f_marker | f_last_layer);
     wire p_two_in   = WHOLE_RE & ~f_marker & slot_layers;
 
-    // ------------------------------------------------------------ lookahead
+    // lookahead
 
     wire f_take       = ~f_valid_q | f_done;
     wire q2_to_f      = q2_valid_q & f_take;
@@ -221,10 +204,10 @@ module kd_equalizer #(
 
     assign fifo_ready = q1_take;
 
-    // ------------------------------------------------------- weight requests
+    // weight requests
 
     wire arrive = req_busy_q & (wt_ack == req_q);
-    // the requested row arrives for the item in f, or for the one entering it
+    // arrival for f or for the item entering f
     wire f_arrive  = arrive & (f_row == req_row_q);
     wire q2_arrive = arrive & (q2_row == req_row_q);
 
@@ -238,7 +221,7 @@ module kd_equalizer #(
     wire [1:0] q1_use = {q1_hit1, q1_hit0} & {2{q1_valid_q & ~q1_marker}};
 
     // rows of the next slot are not asked for before the last item of this
-    // slot has passed the fetch
+    // slot has passed the fetch, since the pass clears the held rows
     wire f_unpassed_last = f_valid_q & f_last & ~f_passed_q;
     wire q2_block = f_unpassed_last;
     wire q1_block = q2_block | (q2_valid_q & q2_last);
@@ -256,7 +239,7 @@ module kd_equalizer #(
 
     wire request = ~req_busy_q & (pick_f | pick_q2 | pick_q1 | pick_h) & ~(pick_used[0] & pick_used[1]);
 
-    // --------------------------------------------------------- control state
+    // control state
 
     always @(posedge clk_car) begin
         if (car_rst) begin
@@ -351,7 +334,7 @@ module kd_equalizer #(
         end
     end
 
-    // lookahead and held-row data, no reset
+    // lookahead and row data, no reset
     always @(posedge clk_car) begin
         if (q1_take & fifo_valid) begin
             q1_item_q <= h_item;
@@ -372,7 +355,7 @@ module kd_equalizer #(
         end
     end
 
-    // slot sets, sampled from the committed set at the first-of-slot item
+    // slot sets, sampled at the slot start
     always @(posedge clk_car) begin
         if (car_rst) begin
             set0_qm_q       <= 2'd0;
@@ -408,7 +391,7 @@ module kd_equalizer #(
         end
     end
 
-    // ------------------------------------------------------------- products
+    // products
 
     // weight row fields
     wire [23:0] w00 = f_row_data[23:0];
@@ -421,7 +404,7 @@ module kd_equalizer #(
     wire [31:0] y0 = f_y[31:0];
     wire [31:0] y1 = f_y[63:32];
 
-    // the two complex products of the layer leaving p, and its scale
+    // products of the layer leaving p
     wire [28:0] sum_a_i;
     wire [28:0] sum_a_q;
     wire [28:0] sum_b_i;
@@ -545,9 +528,9 @@ module kd_equalizer #(
         end
     endgenerate
 
-    // ---------------------------------------------------------- p and output
+    // p and output
 
-    // p holds one layer-symbol, or with four multipliers both layers of an RE
+    // with four multipliers p holds both layers of an RE
     wire p_tail = ~p_two_q | p_layer_q;
 
     assign o_advance = ~o_valid_q | eq_ready;
@@ -571,13 +554,12 @@ module kd_equalizer #(
             p_two_q    <= p_two_in;
             p_layer_q  <= 1'b0;
         end else if (o_advance) begin
-            // the first layer of a two-layer RE has left; the second follows
+            // second layer of a two-layer RE
             p_layer_q <= 1'b1;
         end
     end
 
-    // sum of the two antenna terms, floor division by 2^11, saturation
-    // (the low bits of the sum only carry into the kept ones)
+    // antenna sum, floor(x / 2^11), saturation
     /* verilator lint_off UNUSEDSIGNAL */
     function [15:0] saturate_sum;
         input [28:0] term_a;
@@ -628,7 +610,7 @@ module kd_equalizer #(
         end
     end
 
-    // ---------------------------------------------------------------- outputs
+    // outputs
 
     assign set0_qm       = set0_qm_q;
     assign set0_layers   = set0_layers_q;

@@ -1,14 +1,8 @@
-// RE input FIFO of one carrier.
-// Write side on clk_core: the west port is registered at the pins, then each
-// RE is stored, dropped (DMRS without a slot flag) or discarded (outside a
-// slot: after a reset or after a stored last-of-slot RE, until an RE with the
-// first-of-slot flag). Read side on clk_car: an output register holds the
-// head. Eight entries of 80 bits in flip-flops; both pointers are binary and
-// cross over timed single-cycle paths (carrier edges coincide with core edges).
 module kd_re_fifo (
     input  wire        clk_core,
     input  wire        clk_car,
     input  wire        car_rst,
+    input  wire        car_rst_next,
     input  wire        re_valid,
     input  wire [79:0] re_data,
     output wire        re_ready,
@@ -24,7 +18,7 @@ module kd_re_fifo (
     localparam BIT_FIRST = 78;
     localparam BIT_LAST  = 79;
 
-    // ---------------------------------------------------------------- core side
+    // core side
 
     reg        ready_q;
     reg        in_valid_q;
@@ -37,7 +31,8 @@ module kd_re_fifo (
     reg        not_empty_q;
     reg [79:0] entry_q [0:7];
 
-    // read pointer of the carrier side, seen over a timed path
+    // the pointers are binary and cross over paths timed at one core cycle, which
+    // is safe because every carrier edge coincides with a core edge
     reg [3:0]  read_ptr_q;
     reg        out_valid_q;
     reg [79:0] out_data_q;
@@ -49,24 +44,19 @@ module kd_re_fifo (
     wire in_last  = in_data_q[BIT_LAST];
     wire in_flag  = in_first | in_last;
 
-    // an RE is stored when a slot is open (or it opens one), unless it is a
-    // DMRS RE without a slot flag
+    // DMRS REs without a slot flag are dropped
     wire in_in_slot = ~seek_q | in_first;
     wire in_store   = in_valid_q & ~car_rst & in_in_slot & (~in_dmrs | in_flag);
-    // the write side discards it while looking for the first-of-slot RE, or
-    // because the carrier is in reset
+    // discarded between slots and in reset
     wire in_discard = in_valid_q & (car_rst | ~in_in_slot);
-    // after a reset, the first discarded last-of-slot RE ends the weights of
-    // the slot that the reset interrupted; after a stored last-of-slot RE a
-    // stray one has no effect
+    // report a discarded last-of-slot RE only until the first store or report after a
+    // reset, since it ends the weights of the interrupted slot and a stray one must not
     wire in_dropped_last = in_discard & in_last & (car_rst | interrupted_q);
 
     wire [3:0] write_ptr_next = write_ptr_q + {3'd0, in_store};
 
-    // Occupancy in the worst case: stored entries, the RE in the input
-    // register, an RE taken at this edge and one more taken in the next cycle
-    // must all fit in eight entries, so ready stays high while the first three
-    // add up to at most seven.
+    // ready is registered, so the stored entries, the RE in the input register, one
+    // taken at this edge and one taken in the next cycle must all fit in eight
     wire [3:0] used_count = write_ptr_q - read_ptr_q;
     wire [4:0] committed  = {1'b0, used_count} + {4'd0, in_valid_q} + {4'd0, ready_q};
     wire       room       = (committed <= 5'd7);
@@ -74,8 +64,8 @@ module kd_re_fifo (
     integer entry_index;
 
     always @(posedge clk_core) begin
-        // the pin register keeps taking during the first cycle of a reset, so
-        // that a last-of-slot RE taken then is reported as discarded
+        // the pin register has no reset, so an RE taken at the edge at which car_rst
+        // rises is discarded, and reported when it is last-of-slot
         in_valid_q <= in_take;
         if (in_take) begin
             in_data_q <= re_data;
@@ -89,7 +79,8 @@ module kd_re_fifo (
             last_dropped_q <= in_dropped_last;
             not_empty_q    <= 1'b0;
         end else begin
-            ready_q        <= room;
+            // loaded low a cycle ahead of car_rst, so that ready is low in every cycle of a reset
+            ready_q        <= room & ~car_rst_next;
             write_ptr_q    <= write_ptr_next;
             if (in_store & in_last) begin
                 seek_q <= 1'b1;
@@ -118,7 +109,7 @@ module kd_re_fifo (
     assign last_dropped = last_dropped_q;
     assign not_empty    = not_empty_q;
 
-    // ------------------------------------------------------------- carrier side
+    // carrier side
 
     wire head_present = (write_ptr_q != read_ptr_q);
     wire out_load     = head_present & (~out_valid_q | fifo_ready);

@@ -41,7 +41,7 @@ module kd_staging (
     output wire [15:0]  dropped_count
 );
 
-    // symbols per block for both sets and both block sizes, one carrier cycle behind the sets
+    // symbols per block, one carrier cycle behind the sets
     wire [12:0] symbols_small_0;
     wire [12:0] symbols_large_0;
     wire [12:0] symbols_small_1;

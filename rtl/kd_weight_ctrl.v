@@ -1,10 +1,3 @@
-// Weight port, row-valid bits and the two weight SRAMs (core clock).
-// Loads are taken in order into the port register. A first row whose
-// carrier's slot is open waits there, and wl_ready (a register) is low from
-// the edge at which it enters: the row itself is taken, the rows behind it
-// are held at the port until the slot closes. A load also waits one cycle
-// while the equalizer reads the same SRAM (reads go first); a second register
-// takes the load behind it, and wl_ready is low while both are full.
 module kd_weight_ctrl (
     input  wire         clk_core,
     input  wire         rst_core,
@@ -34,7 +27,7 @@ module kd_weight_ctrl (
     output wire         slot_open_b
 );
 
-    // ------------------------------------------------------------ load buffer
+    // load buffer
 
     reg         ready_q;
     reg         head_valid_q;
@@ -69,9 +62,8 @@ module kd_weight_ctrl (
     wire head_first_write = head_carrier_q ? first_write_b : first_write_a;
     wire head_first_skip  = head_carrier_q ? first_skip_b : first_skip_a;
     wire head_read_go     = head_carrier_q ? read_go_b : read_go_a;
-    // first row: written once the carrier's slot is closed, held while open,
-    // discarded if the slot has already ended (see kd_weight_rows);
-    // other rows: written while open, discarded while closed
+    // a first row waits while its slot is open, other rows are discarded while it is closed,
+    // and a write waits one cycle while the equalizer reads the same sram
     wire head_write   = head_valid_q & (head_first_q ? head_first_write : head_open) & ~head_read_go;
     wire first_skip   = head_valid_q & head_first_q & head_first_skip;
     wire head_discard = (head_valid_q & ~head_first_q & ~head_open) | first_skip;
@@ -84,8 +76,8 @@ module kd_weight_ctrl (
 
     wire skid_valid_next = skid_valid_q ? ~head_take : (head_valid_q & ~head_take & in_take);
 
-    // the port register after this edge, and whether it then holds a first
-    // row of a carrier whose slot is open
+    // ready falls at the edge at which a first row of an open slot enters the port
+    // register, so that row is taken and the loads behind it wait at the port
     wire head_refill       = skid_valid_q ? head_take : (~head_valid_q | head_take);
     wire head_valid_next   = head_refill ? (skid_valid_q | in_take) : head_valid_q;
     wire head_first_next   = head_refill ? (skid_valid_q ? skid_first_q : wl_first) : head_first_q;
@@ -135,7 +127,7 @@ module kd_weight_ctrl (
 
     assign wl_ready = ready_q;
 
-    // --------------------------------------------------------------- carriers
+    // carrier rows
 
     kd_weight_rows #(
         .ROWS (137)
@@ -191,7 +183,7 @@ module kd_weight_ctrl (
         .slot_open    (slot_open_b)
     );
 
-    // ------------------------------------------------------------------ SRAMs
+    // weight srams
 
     kd_sram_256x128 u_weight_a (
         .clk        (clk_core),

@@ -1,22 +1,3 @@
-// Row-valid bits, slot flag and read service of one carrier's weight SRAM
-// (part of kd_weight_ctrl, core clock).
-// Slot ends: the last-of-slot item passing the fetch, a last-of-slot RE
-// discarded after a reset, and, at a carrier reset, every last-of-slot RE
-// written to the FIFO that had not passed the fetch (the reset cleared them).
-// The first end closes the open slot. Ends beyond it belong to slots whose
-// weights have not started yet: they are kept as credits, and each such
-// slot's first row is then taken and discarded (the slot stays closed, so its
-// other rows are discarded too). Ends run ahead of the weights only through
-// resets or slots made of DMRS markers alone, so the count saturates at 31.
-// After rst_core the weights are empty: the last-of-slot RE of the slot that
-// the core reset interrupted, if the FIFO discards it, ends nothing. The FIFO
-// reports such an RE only before it stores one, so the flag that marks this
-// state clears with the first sign of a stored RE (a weight request, a pass,
-// a written last-of-slot RE) or with the discarded RE itself.
-// A read request is a toggle of wt_req with the row held on wt_row. Once the
-// row has been written in the open slot, the read is issued from a register
-// (read_go), the SRAM is accessed at the next edge and its data is captured
-// into wt_data one cycle later, when wt_ack toggles.
 module kd_weight_rows #(
     parameter ROWS = 137
 ) (
@@ -56,26 +37,24 @@ module kd_weight_rows #(
     reg [7:0]      read_addr_q;
     reg [127:0]    data_q;
 
-    // a last-of-slot item has passed the equalizer's weight fetch
+    // slot ends
     wire pass_now = (wt_pass != pass_seen_q) & ~car_rst;
-    // a discarded last-of-slot RE, unless it belongs to the slot interrupted
-    // by rst_core (the first one discarded after it, before any pass)
+    // a discarded last-of-slot RE ends nothing after rst_core, which has already
+    // emptied the weights of the slot it interrupted
     wire dropped  = last_dropped & ~after_core_q;
-    // at a carrier reset, the written last-of-slot REs that had not passed
-    // the fetch (with one still reported as written) end their slots
+    // a carrier reset clears the written last-of-slot REs that had not passed the
+    // fetch, so each ends its slot here, counting one still reported as written
     wire [4:0] reset_ends = car_rst ? ({1'b0, pending_last_q} + {4'd0, last_written}) : 5'd0;
     wire [4:0] ends_now   = reset_ends + {4'd0, pass_now} + {4'd0, dropped};
     wire       close_now  = pass_now | dropped | (car_rst & ((pending_last_q != 4'd0) | last_written));
-    // ends beyond the open slot's are owed to later slots
+    // ends beyond the open slot's are owed to later slots, whose first rows are then discarded
     wire [4:0] extra_ends = ends_now - {4'd0, close_now & slot_open_q};
 
-    // rows other than the first: written while the slot is open
+    // other rows written while open
     assign open_now = slot_open_q & ~close_now;
-    // the slot flag after this edge
+    // slot flag after this edge
     assign open_next = open_now | (load_write & load_first);
-    // a first row opens the slot when none is open and none is owed; it is
-    // taken and discarded while a credit is held; it waits while the slot is
-    // open, and for one cycle when a slot end arrives (that end may be its own)
+    // a first row waits one cycle when a slot end arrives, because that end may be its own
     assign first_write = ~slot_open_q & ~close_now & (credit_q == 5'd0);
     assign first_skip  = ~slot_open_q & (credit_q != 5'd0);
 
@@ -90,6 +69,8 @@ module kd_weight_rows #(
     wire [ROWS-1:0] load_bit = {{(ROWS-1){1'b0}}, load_in_range} << load_addr;
     wire [ROWS-1:0] kept_bits = close_now ? {ROWS{1'b0}} : row_valid_q;
 
+    // the fifo reports the interrupted slot's last-of-slot RE only before it stores an RE,
+    // so the first sign of a stored RE ends the core reset state
     always @(posedge clk_core) begin
         if (rst_core) begin
             after_core_q <= 1'b1;
@@ -98,6 +79,8 @@ module kd_weight_rows #(
         end
     end
 
+    // ends run ahead of the weights only through resets or slots of DMRS markers
+    // alone, so the credit count saturates at 31
     always @(posedge clk_core) begin
         if (rst_core) begin
             credit_q <= 5'd0;
@@ -125,6 +108,7 @@ module kd_weight_rows #(
         end
     end
 
+    // pending ends and read service
     always @(posedge clk_core) begin
         if (car_rst) begin
             pending_last_q <= 4'd0;
