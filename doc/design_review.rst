@@ -18,47 +18,47 @@ A finding whose test has not run yet says so in the last column.
      - Carrier gates closed while idle, so during ``rst_core_n`` or a soft reset of an idle carrier its flops get no edge and stay unknown, and the staging write pointer starts at random against a core read pointer of 0.
      - serious
      - The divider counter is held at zero by reset, which opens both carrier gates on every core edge. The gate enable includes a carrier reset in progress, which lasts 12 core cycles.
-     - Four-state Icarus simulation after reset. Bench runs with a soft reset of an idle carrier followed by traffic.
+     - ``scripts/sim_reset_x.sh`` on the RTL (passes). Bench runs ``reset_core`` and ``reset_soft`` (pass).
    * - DR2
      - A soft reset of carrier A in mid-block clears only the carA side, so the staging FIFO replays stale words through a cleared page map, the RE FIFO replays REs and the filling block's pages leak until the pool is exhausted.
      - serious
      - The carrier reset is one core register that clears both sides of both FIFOs in the same core cycle, drops the filling block and returns its pages, and holds ``re_x_ready`` low. Complete blocks still drain.
-     - Bench runs with each carrier reset alone in mid-traffic, repeated until a leak would show in the free-page count, the other carrier's output checked.
+     - Bench run ``reset_soft``: three resets of A and two of B in mid-traffic, the free-page count back to 128 (passes).
    * - DR3
      - 64QAM with E = 10,236 has E/Qm = 1,706, so row 1 starts inside word 106 whose lower lanes arrive 1,696 layer-symbols later. With one accumulator a row the word is lost or overwritten. With E/Qm a multiple of 16 every row completes a word in one cycle and a one-word write port cuts the rate.
      - serious
      - Head-fragment registers per row, merged with every register that holds the same word at the block's last layer-symbol, the final word padded. The staging FIFO is 16 words deep with a write port of up to Qm words a carrier cycle.
-     - Bench deinterleaver cases (E/Qm not a multiple of 16 for every Qm, a multiple of 128, and QPSK with E = 2) and the workload figures ``demap_rate_a`` and ``demap_rate_b``.
+     - Bench runs ``deinterleave`` (passes) and ``workload``: ``demap_rate_a`` 1.000000, ``demap_rate_b`` 0.989558 (open, see DR16).
    * - DR4
      - With ``dq_ready`` registered at the pin the output register advances on the previous cycle's ready, so ready 0, 1, 1, 0 takes one word twice and loses the next.
      - serious
      - ``dq_ready`` drives the output register's load enable directly. A registered copy feeds only the credit count, and the output buffer holds five words.
-     - Bench run with random ``dq_ready``. Timing of the ``dq_ready`` path at SS in placement.
+     - Bench runs ``backpressure`` with two seeds (pass). The ``dq_ready`` path meets setup at SS in placement (run r02).
    * - DR5
      - Weight SRAM A on the gated carA tree has no clock while A is idle or in reset, so a load for A is lost, or the shared ``wl_ready`` blocks B's loads.
      - moderate
      - Both weight SRAMs are on the core tree. ``wl_ready`` depends on core state alone. The equalizer reads over a timed core-to-carrier path.
-     - Bench run with weights loaded for A while A is idle and while A is in soft reset.
+     - Bench run ``weights`` (passes).
    * - DR6
      - A slot of A fills 137 rows and two slots do not fit. Without an interlock the next slot's loads overwrite rows before they are read.
      - serious
      - Per-row written-this-slot bits and a slot-open flag. The first load of the next slot waits until the last-of-slot RE has passed the fetch, and an RE waits for its row's bit.
-     - Bench weight runs with the next slot's rows offered early, in mid-slot and after the slot's first RE.
+     - Bench run ``weights`` (passes).
    * - DR7
      - Configuration written while a carrier's gate is closed crosses into a stopped domain, so the first REs use the old Qm and c_init.
      - moderate
      - Every pclk crossing lands in core. The configuration is double-buffered and the carrier takes the committed set at its first-of-slot item.
-     - Bench run with configuration committed between allocations and between slots.
+     - Bench run ``config`` (passes).
    * - DR8
      - An LLR saturated to -128 and negated by the descrambler stays -128, the wrong sign at full confidence.
      - moderate
      - Saturation to -127 to +127.
-     - Bench saturation run at high SINR with 256QAM, and the model's self-test.
+     - Bench run ``saturation`` and the model's self-test (pass).
    * - DR9
      - A flop divider puts about 170 ps ahead of the carrier tree, so the carrier tree lands at 435 to 465 ps, over the 420 ps cap and 135 to 165 ps from the core tree at crossings.
      - serious
      - Carrier clocks are core-tree branches behind one clock gate each, enabled every second or fourth core cycle.
-     - Own insertion-delay and crossing-skew reports after the clock tree and after routing. Not run yet.
+     - ``scripts/report_clocks.tcl`` after the tree. The first tree (run r03) misses every cap; open.
    * - DR10
      - The SRAM Liberty gives 1.345 pJ a clock edge, so ten ungated macros on core draw about 27 mW against 17.6 mW, before the 2.0 mW per macro that sign-off adds.
      - moderate
@@ -68,24 +68,34 @@ A finding whose test has not run yet says so in the last column.
      - A slot whose data starts at symbol 2 with DMRS in symbol 2 has its first-of-slot flag on a DMRS RE, which the FIFO drops, so the new configuration is never taken. A slot ending in a DMRS symbol loses its last-of-slot flag, the row bits are never cleared, and the next slot's first load holds ``wl_ready`` low for both carriers.
      - serious
      - A DMRS RE that carries a slot flag is stored as a marker that produces no layer-symbol and carries the flag to the equalizer.
-     - Bench DMRS run with slot flags on DMRS REs.
+     - Bench run ``slot_edges`` (passes).
    * - DR12
      - The weight port cannot tell a late load of the current slot from an early load of the next. Slot n+1's row 50, offered while slot n (rows 0 to 49) is still open, is taken as a late load of slot n, then cleared at slot n's end, and the first RE of slot n+1 waits for ever.
      - serious
      - New port ``wl_first`` marks the first row of each slot. That row, and every load behind it, is held while the carrier's slot is open. A non-first row offered while no slot is open is taken and discarded.
-     - Bench weight run with slot n on rows 0 to 49 and slot n+1 on rows 50 to 99, row 50 offered early.
+     - Bench run ``weights`` (passes).
    * - DR13
      - A soft reset of a carrier in mid-slot, while the FFT goes on with the slot's remaining symbols, clears the row bits, so the slot's tail waits for weights that are never sent again, or is equalized with the next slot's weights.
      - serious
      - Row bits and the slot flag survive a carrier reset. After the reset the FIFO write side discards REs until the next first-of-slot, and a discarded last-of-slot RE still closes the slot's weights. A last-of-slot RE cleared from the FIFO by the reset closes the slot at the reset.
-     - Bench soft-reset runs with the stimulus going on in mid-slot.
+     - Bench run ``reset_soft`` (passes).
    * - DR14
      - With one block draining, one queued and one filling for A (120 pages), a 256QAM block of B gets its eight rows' first pages and then stalls with a fifth of its block stored.
      - moderate
      - A block reserves its own page count at its first word, plus 40 pages for the other carrier while that carrier holds no reservation.
-     - Bench page-reservation run with ``dq_ready`` held low.
+     - Bench run ``pages``: B stores its whole block. The run fails on the STATUS queue count (open).
    * - DR15
      - Slot n at 256QAM and slot n+1 at QPSK with no gap. Changing the configuration at slot n+1's first RE demaps slot n's last layer-symbols as QPSK and flushes its last block with the new E.
      - serious
      - Two slot sets per carrier. Every item carries its slot parity and every stage reads the set of the item it holds, so the change happens exactly at the boundary without a bubble. A first-of-slot item waits only while the slot two back is still in the pipeline.
-     - Bench configuration run with back-to-back slots of different modulation.
+     - Bench run ``config`` (passes).
+   * - DR16
+     - In the sustained workload both carriers complete blocks within one drain time. With A's next block filling, A's previous block draining and B's complete block waiting, the strict reservation admits B's next block only when the drain has eight pages left to free, so B stalls for 272 core cycles.
+     - serious
+     - Admission counts the pages that the drain has still to free in the other carrier's block, and a headroom of 40 pages less the other carrier's waiting blocks keeps the guarantee of DR14.
+     - Bench run ``workload``. Specified, not yet in the RTL; ``demap_rate_b`` is 0.989558 (open).
+   * - DR17
+     - After stitching, 15 of the 16 scan chains end on a register without reset, so ``scan_out`` is unknown after reset in functional mode.
+     - minor
+     - End each chain on a register that the reset clears.
+     - ``scripts/sim_reset_x.sh`` on the stitched netlist (fails; open).
