@@ -25,11 +25,13 @@ proc ::span {low high} {
 }
 
 # west edge
-set_io_pin_constraint -region left:[::span [expr {2 * $height / 3}] $height] \
+# Each region stops 1 um short of the thirds, because the placer may centre a pin on a region's
+# end and the pin would then lie on the boundary between two interfaces.
+set_io_pin_constraint -region left:[::span [expr {2 * $height / 3 + 1}] $height] \
     -pin_names [::ports $block {re_a_*}]
-set_io_pin_constraint -region left:[::span [expr {$height / 3}] [expr {2 * $height / 3}]] \
+set_io_pin_constraint -region left:[::span [expr {$height / 3 + 1}] [expr {2 * $height / 3 - 1}]] \
     -pin_names [::ports $block {wl_*}]
-set_io_pin_constraint -region left:[::span 0 [expr {$height / 3}]] \
+set_io_pin_constraint -region left:[::span 0 [expr {$height / 3 - 1}]] \
     -pin_names [::ports $block {re_b_*}]
 
 # east edge, middle third, within the gap between the bank rows
