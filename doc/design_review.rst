@@ -28,7 +28,7 @@ A finding whose test has not run yet says so in the last column.
      - 64QAM with E = 10,236 has E/Qm = 1,706, so row 1 starts inside word 106 whose lower lanes arrive 1,696 layer-symbols later. With one accumulator a row the word is lost or overwritten. With E/Qm a multiple of 16 every row completes a word in one cycle and a one-word write port cuts the rate.
      - serious
      - Head-fragment registers per row, merged with every register that holds the same word at the block's last layer-symbol, the final word padded. The staging FIFO is 16 words deep with a write port of up to Qm words a carrier cycle.
-     - Bench runs ``deinterleave`` (passes) and ``workload``: ``demap_rate_a`` 1.000000, ``demap_rate_b`` 0.989558 (open, see DR16).
+     - Bench runs ``deinterleave`` and ``workload``, with ``demap_rate_a`` and ``demap_rate_b`` at 1.000000 (pass).
    * - DR4
      - With ``dq_ready`` registered at the pin the output register advances on the previous cycle's ready, so ready 0, 1, 1, 0 takes one word twice and loses the next.
      - serious
@@ -83,7 +83,7 @@ A finding whose test has not run yet says so in the last column.
      - With one block draining, one queued and one filling for A (120 pages), a 256QAM block of B gets its eight rows' first pages and then stalls with a fifth of its block stored.
      - moderate
      - A block reserves its own page count at its first word, plus 40 pages for the other carrier while that carrier holds no reservation.
-     - Bench run ``pages``: B stores its whole block. The run fails on the STATUS queue count (open).
+     - Bench run ``pages`` (passes).
    * - DR15
      - Slot n at 256QAM and slot n+1 at QPSK with no gap. Changing the configuration at slot n+1's first RE demaps slot n's last layer-symbols as QPSK and flushes its last block with the new E.
      - serious
@@ -93,7 +93,7 @@ A finding whose test has not run yet says so in the last column.
      - In the sustained workload both carriers complete blocks within one drain time. With A's next block filling, A's previous block draining and B's complete block waiting, the strict reservation admits B's next block only when the drain has eight pages left to free, so B stalls for 272 core cycles.
      - serious
      - Admission counts the pages that the drain has still to free in the other carrier's block, and a headroom of 40 pages less the other carrier's waiting blocks keeps the guarantee of DR14.
-     - Bench run ``workload``. Specified, not yet in the RTL; ``demap_rate_b`` is 0.989558 (open).
+     - Bench run ``workload``: ``demap_rate_b`` 1.000000 (passes).
    * - DR17
      - After stitching, 15 of the 16 scan chains end on a register without reset, so ``scan_out`` is unknown after reset in functional mode.
      - minor

@@ -212,7 +212,7 @@ headroom            0 while Y has a filling block, otherwise 40 less the pages o
                     blocks that wait behind the drain (at least 0)
 ==================  ===========================================================================
 
-X is admitted when need is at most unreserved plus the draining credit, and headroom is at most unreserved less need.
+X is admitted when need is at most unreserved plus the draining credit and, while the headroom is above 0, need plus headroom is at most unreserved.
 A filling block takes a free page only while the free pages exceed what the other carrier's filling block has reserved and not taken.
 When both carriers want admission in one core cycle, carrier A is admitted first and B against what is left.
 

@@ -26,16 +26,17 @@ module kd_bank_carrier (
     output wire          entry_parity,
     input  wire          admit,
     input  wire [1:0]    admit_desc,
-    output wire          reserved,
+    output wire          block_filling,
     output wire [5:0]    outstanding,
+    output wire [1:0]    spares,
 
     output wire          refill_request,
     input  wire          refill,
     input  wire [6:0]    refill_page,
     output wire          take,
-    output wire [1:0]    take_desc,
-    output wire [39:0]   take_slot,
-    output wire [6:0]    take_page,
+    output wire [3:0]    map_write,
+    output wire [39:0]   map_write_slot,
+    output wire [6:0]    map_write_page,
     output wire          candidate_release,
     output wire [6:0]    candidate_page,
     output wire          extra_release,
@@ -122,7 +123,7 @@ module kd_bank_carrier (
     reg  [1:0]   second_desc;
 
     // the carrier reset acts one cycle late here, so a block that finishes in the first
-    // reset cycle stays complete; the staging is already held by car_rst at the port
+    // reset cycle stays complete. the port is held by car_rst itself
     reg  reset_q;
     wire clear;
 
@@ -146,7 +147,7 @@ module kd_bank_carrier (
     wire lookup_free;
     wire [6:0] write_page;
 
-    // the map read ends here: one part per group of eight slots, at most one of them set
+    // the map read ends here, with one part per group of eight slots and at most one set
     wire [7:0] map_entry;
     wire       lookup_hit;
     wire [6:0] lookup_page;
@@ -165,9 +166,29 @@ module kd_bank_carrier (
     assign lookup_free = !lookup_valid | lookup_leave;
     assign write_page = lookup_hit ? lookup_page : spare_page;
 
-    assign take_desc = block_desc;
-    assign take_slot = lookup_slot;
-    assign take_page = spare_page;
+    // the page map is written one cycle after the take, from registers
+    reg  [3:0]  pending_select;
+    reg  [39:0] pending_slot;
+    reg  [6:0]  pending_page;
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            pending_select <= 4'd0;
+        end else begin
+            pending_select <= {4{take}} & block_select;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (take) begin
+            pending_slot <= lookup_slot;
+            pending_page <= spare_page;
+        end
+    end
+
+    assign map_write = pending_select;
+    assign map_write_slot = pending_slot;
+    assign map_write_page = pending_page;
 
     // admission
     assign admit_request = lookup_valid & !lookup_drop & !filling & !reset_q;
@@ -176,10 +197,11 @@ module kd_bank_carrier (
     assign entry_words = lookup_words;
     assign entry_tail = lookup_tail;
     assign entry_parity = lookup_parity;
-    assign reserved = block_open;
+    assign block_filling = filling;
     assign outstanding = pages_left;
+    assign spares = {1'b0, spare_valid} + {1'b0, extra_valid};
 
-    // up to two spare pages, held only while the reservation covers them; the request
+    // up to two spare pages, held only while the reservation covers them. the request
     // comes from registers alone, and two spares keep one take per cycle going
     wire spare_release;
 
@@ -204,12 +226,13 @@ module kd_bank_carrier (
     assign complete = write_grant & write_last;
     assign complete_desc = write_desc;
 
-    // page map read starts at the entry register: each group of eight slots is reduced
-    // in every descriptor, then the block's descriptor is picked for the group
+    // the page map read starts at the entry register. each group of eight slots is
+    // reduced in every descriptor, then the block's descriptor is picked for the group
     wire [39:0] map_part;
     wire [39:0] next_part;
     wire        same_slot;
     wire        bypass;
+    wire        pending_hit;
 
     generate
         for (part = 0; part < 5; part = part + 1) begin : group
@@ -235,10 +258,11 @@ module kd_bank_carrier (
         end
     endgenerate
 
-    // the page taken this cycle is not in the map yet
+    // pages taken this cycle and in the cycle before are not in the map yet
     assign same_slot = |(entry_slot & lookup_slot);
     assign bypass = take & same_slot;
-    assign next_part = bypass ? {32'd0, 1'b1, spare_page} : map_part;
+    assign pending_hit = |(pending_select) & |(entry_slot & pending_slot);
+    assign next_part = bypass ? {32'd0, 1'b1, spare_page} : (pending_hit ? {32'd0, 1'b1, pending_page} : map_part);
 
     // staging handshake
     wire accept;

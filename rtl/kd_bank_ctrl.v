@@ -52,7 +52,12 @@ module kd_bank_ctrl (
     output wire [7:0]    free_pages
 );
 
-    localparam [7:0] GUARD_PAGES = 8'd40;
+    localparam [5:0] HEADROOM_PAGES = 6'd40;
+
+    genvar descriptor;
+    genvar position;
+    genvar slot;
+    genvar bank;
 
     // descriptor tables
     reg  [3:0]    desc_busy;
@@ -83,15 +88,16 @@ module kd_bank_ctrl (
     wire          entry_parity_a;
     wire          admit_a;
     wire [1:0]    admit_desc_a;
-    wire          reserved_a;
+    wire          filling_a;
     wire [5:0]    outstanding_a;
+    wire [1:0]    spares_a;
     wire          refill_request_a;
     wire          refill_a;
     wire [6:0]    refill_page_a;
     wire          take_a;
-    wire [1:0]    take_desc_a;
-    wire [39:0]   take_slot_a;
-    wire [6:0]    take_page_a;
+    wire [3:0]    map_write_a;
+    wire [39:0]   map_write_slot_a;
+    wire [6:0]    map_write_page_a;
     wire          candidate_release_a;
     wire [6:0]    candidate_page_a;
     wire          extra_release_a;
@@ -116,15 +122,16 @@ module kd_bank_ctrl (
     wire          entry_parity_b;
     wire          admit_b;
     wire [1:0]    admit_desc_b;
-    wire          reserved_b;
+    wire          filling_b;
     wire [5:0]    outstanding_b;
+    wire [1:0]    spares_b;
     wire          refill_request_b;
     wire          refill_b;
     wire [6:0]    refill_page_b;
     wire          take_b;
-    wire [1:0]    take_desc_b;
-    wire [39:0]   take_slot_b;
-    wire [6:0]    take_page_b;
+    wire [3:0]    map_write_b;
+    wire [39:0]   map_write_slot_b;
+    wire [6:0]    map_write_page_b;
     wire          candidate_release_b;
     wire [6:0]    candidate_page_b;
     wire          extra_release_b;
@@ -166,15 +173,16 @@ module kd_bank_ctrl (
         .entry_parity      (entry_parity_a),
         .admit             (admit_a),
         .admit_desc        (admit_desc_a),
-        .reserved          (reserved_a),
+        .block_filling     (filling_a),
         .outstanding       (outstanding_a),
+        .spares            (spares_a),
         .refill_request    (refill_request_a),
         .refill            (refill_a),
         .refill_page       (refill_page_a),
         .take              (take_a),
-        .take_desc         (take_desc_a),
-        .take_slot         (take_slot_a),
-        .take_page         (take_page_a),
+        .map_write         (map_write_a),
+        .map_write_slot    (map_write_slot_a),
+        .map_write_page    (map_write_page_a),
         .candidate_release (candidate_release_a),
         .candidate_page    (candidate_page_a),
         .extra_release     (extra_release_a),
@@ -217,15 +225,16 @@ module kd_bank_ctrl (
         .entry_parity      (entry_parity_b),
         .admit             (admit_b),
         .admit_desc        (admit_desc_b),
-        .reserved          (reserved_b),
+        .block_filling     (filling_b),
         .outstanding       (outstanding_b),
+        .spares            (spares_b),
         .refill_request    (refill_request_b),
         .refill            (refill_b),
         .refill_page       (refill_page_b),
         .take              (take_b),
-        .take_desc         (take_desc_b),
-        .take_slot         (take_slot_b),
-        .take_page         (take_page_b),
+        .map_write         (map_write_b),
+        .map_write_slot    (map_write_slot_b),
+        .map_write_page    (map_write_page_b),
         .candidate_release (candidate_release_b),
         .candidate_page    (candidate_page_b),
         .extra_release     (extra_release_b),
@@ -243,7 +252,18 @@ module kd_bank_ctrl (
         .complete_desc     (complete_desc_b)
     );
 
-    // spare pages, A from the low end and B from the high end
+    // spare pages, A from the low end and B from the high end. a carrier takes a page only
+    // while the free pages, less its own spares, exceed what the other carrier's block has
+    // reserved and not taken. the check is a cycle old, which only a refill (the search
+    // drops its next result then) or the other carrier's admission could spoil
+    reg        allow_a;
+    reg        allow_b;
+
+    always @(posedge clk_core) begin
+        allow_a <= (free_count > {2'd0, outstanding_b} + {6'd0, spares_a}) & !admit_b;
+        allow_b <= (free_count > {2'd0, outstanding_a} + {6'd0, spares_b}) & !admit_a;
+    end
+
     wire       found;
     wire       several;
     wire [6:0] low_page;
@@ -251,8 +271,8 @@ module kd_bank_ctrl (
 
     assign refill_page_a = low_page;
     assign refill_page_b = high_page;
-    assign refill_a = refill_request_a & found;
-    assign refill_b = refill_request_b & found & !(refill_a & !several);
+    assign refill_a = refill_request_a & found & allow_a;
+    assign refill_b = refill_request_b & found & allow_b & !(refill_a & !several);
 
     // free map
     wire [127:0] refill_pages_a;
@@ -358,42 +378,163 @@ module kd_bank_ctrl (
 
     assign free_pages = free_count;
 
-    // admission: own pages, plus a full block for an idle other carrier
+    // blocks in completion order, the oldest being read by the drain
+    reg  [3:0]  order_valid;
+    reg  [1:0]  order_desc [0:3];
+    reg  [2:0]  order_count;
+    reg  [5:0]  drained;
+    reg  [23:0] size_q;
+
+    wire       order_pop;
+    wire [2:0] order_kept;
+    wire [2:0] order_slot_a;
+    wire [2:0] order_slot_b;
+    wire [3:0] order_write_a;
+    wire [3:0] order_write_b;
+
+    assign order_pop = release_valid & order_valid[0];
+    assign order_kept = order_count - {2'd0, order_pop};
+    assign order_slot_a = order_kept;
+    assign order_slot_b = order_kept + {2'd0, complete_a_q};
+
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : order
+            localparam [2:0] INDEX = position;
+
+            assign order_write_a[position] = complete_a_q & (order_slot_a == INDEX);
+            assign order_write_b[position] = complete_b_q & (order_slot_b == INDEX);
+
+            always @(posedge clk_core) begin
+                if (rst_core) begin
+                    order_valid[position] <= 1'b0;
+                end else if (order_write_a[position] | order_write_b[position]) begin
+                    order_valid[position] <= 1'b1;
+                end else if (order_pop) begin
+                    order_valid[position] <= (position < 3) ? order_valid[(position + 1) % 4] : 1'b0;
+                end
+            end
+
+            always @(posedge clk_core) begin
+                if (order_write_a[position]) begin
+                    order_desc[position] <= complete_a_desc;
+                end else if (order_write_b[position]) begin
+                    order_desc[position] <= complete_b_desc;
+                end else if (order_pop & (position < 3)) begin
+                    order_desc[position] <= order_desc[(position + 1) % 4];
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            order_count <= 3'd0;
+        end else begin
+            order_count <= order_kept + {2'd0, complete_a_q} + {2'd0, complete_b_q};
+        end
+    end
+
+    // pages freed so far in the block being read
+    always @(posedge clk_core) begin
+        if (rst_core | release_valid) begin
+            drained <= 6'd0;
+        end else if (free_valid) begin
+            drained <= drained + 6'd1;
+        end
+    end
+
+    // draining credit and the pages of complete blocks that wait behind the drain, by carrier
+    wire [5:0] head_size;
+    wire [5:0] credit_a;
+    wire [5:0] credit_b;
+    wire [5:0] waiting_size [1:3];
+    wire [7:0] behind_a;
+    wire [7:0] behind_b;
+
+    assign head_size = size_q[6 * order_desc[0] +: 6] - drained;
+    assign credit_a = {6{order_valid[0] & !carrier_q[order_desc[0]]}} & head_size;
+    assign credit_b = {6{order_valid[0] & carrier_q[order_desc[0]]}} & head_size;
+
+    generate
+        for (position = 1; position < 4; position = position + 1) begin : behind
+            assign waiting_size[position] = {6{order_valid[position]}} & size_q[6 * order_desc[position] +: 6];
+        end
+    endgenerate
+
+    assign behind_a = ({8{!carrier_q[order_desc[1]]}} & {2'd0, waiting_size[1]}) + ({8{!carrier_q[order_desc[2]]}} & {2'd0, waiting_size[2]}) + ({8{!carrier_q[order_desc[3]]}} & {2'd0, waiting_size[3]});
+    assign behind_b = ({8{carrier_q[order_desc[1]]}} & {2'd0, waiting_size[1]}) + ({8{carrier_q[order_desc[2]]}} & {2'd0, waiting_size[2]}) + ({8{carrier_q[order_desc[3]]}} & {2'd0, waiting_size[3]});
+
+    // admission, first stage: headroom kept for each carrier and the draining credits
+    reg  [5:0] headroom_a;
+    reg  [5:0] headroom_b;
+    reg  [5:0] credit_a_q;
+    reg  [5:0] credit_b_q;
+
+    always @(posedge clk_core) begin
+        headroom_a <= (filling_a | (behind_a >= {2'd0, HEADROOM_PAGES})) ? 6'd0 : (HEADROOM_PAGES - behind_a[5:0]);
+        headroom_b <= (filling_b | (behind_b >= {2'd0, HEADROOM_PAGES})) ? 6'd0 : (HEADROOM_PAGES - behind_b[5:0]);
+        credit_a_q <= credit_a;
+        credit_b_q <= credit_b;
+    end
+
+    // second stage: X needs need plus Y's reservation within the free pages and the credit
+    // of Y's block being read, and, when Y keeps a headroom, need plus the headroom plus Y's
+    // reservation within the free pages alone. B's check is also made as if A were admitted
+    // in the same cycle, with A's block as its own reservation
     wire [7:0] need_a;
     wire [7:0] need_b;
+    wire [7:0] need_b_after_a;
+    reg        room_a;
+    reg        room_b;
+    reg        room_b_after_a;
+
+    assign need_a = {2'd0, entry_pages_a} + {2'd0, outstanding_b};
+    assign need_b = {2'd0, entry_pages_b} + {2'd0, outstanding_a};
+    assign need_b_after_a = {2'd0, entry_pages_b} + {2'd0, entry_pages_a};
+
+    always @(posedge clk_core) begin
+        room_a <= (need_a <= free_count + {2'd0, credit_b_q}) & ((headroom_b == 6'd0) | (need_a + {2'd0, headroom_b} <= free_count));
+        room_b <= (need_b <= free_count + {2'd0, credit_a_q}) & ((headroom_a == 6'd0) | (need_b + {2'd0, headroom_a} <= free_count));
+        room_b_after_a <= need_b_after_a <= free_count + {2'd0, credit_a_q};
+    end
+
+    // the checks are two cycles old, so a cycle admits only when nothing that could shrink
+    // the room (an admission, a completion, a drop, a release) happened in the two before,
+    // and only for an entry that has been waiting all that time
+    wire       change;
+    reg  [1:0] changed;
+    reg  [1:0] waiting_a;
+    reg  [1:0] waiting_b;
+
+    assign change = admit_a | admit_b | complete_a | complete_b | complete_a_q | complete_b_q | drop_a | drop_b | release_valid;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            changed <= 2'b11;
+            waiting_a <= 2'b00;
+            waiting_b <= 2'b00;
+        end else begin
+            changed <= {changed[0], change};
+            waiting_a <= {waiting_a[0], admit_request_a};
+            waiting_b <= {waiting_b[0], admit_request_b};
+        end
+    end
+
     wire [3:0] desc_free;
     wire       desc_any;
     wire [1:0] desc_low;
     wire [1:0] desc_high;
-    reg        room_a;
-    reg        room_b;
-    reg        waiting_a;
-    reg        waiting_b;
-    reg        reserved_a_q;
-    reg        reserved_b_q;
-
-    assign need_a = {2'd0, entry_pages_a} + (reserved_b ? {2'd0, outstanding_b} : GUARD_PAGES);
-    assign need_b = {2'd0, entry_pages_b} + (reserved_a ? {2'd0, outstanding_a} : GUARD_PAGES);
-
-    // the check is registered; the room can only shrink in between when the other
-    // carrier's reservation ends, so that cycle admits nothing
-    always @(posedge clk_core) begin
-        room_a <= free_count >= need_a;
-        room_b <= free_count >= need_b;
-        waiting_a <= admit_request_a;
-        waiting_b <= admit_request_b;
-        reserved_a_q <= reserved_a;
-        reserved_b_q <= reserved_b;
-    end
+    wire       settled;
 
     assign desc_free = ~desc_busy;
     assign desc_any = |desc_free;
     assign desc_low = desc_free[0] ? 2'd0 : (desc_free[1] ? 2'd1 : (desc_free[2] ? 2'd2 : 2'd3));
     assign desc_high = desc_free[3] ? 2'd3 : (desc_free[2] ? 2'd2 : (desc_free[1] ? 2'd1 : 2'd0));
+    assign settled = changed == 2'b00;
 
-    // carrier A first; its own check already leaves 40 pages for B
-    assign admit_a = admit_request_a & waiting_a & room_a & desc_any & !(reserved_b_q & !reserved_b);
-    assign admit_b = admit_request_b & waiting_b & (room_b | admit_a) & desc_any & !(admit_a & (desc_low == desc_high)) & !(reserved_a_q & !reserved_a);
+    // carrier A first, then B against what is left
+    assign admit_a = admit_request_a & (&waiting_a) & settled & room_a & desc_any;
+    assign admit_b = admit_request_b & (&waiting_b) & settled & (admit_a ? room_b_after_a : room_b) & desc_any & !(admit_a & (desc_low == desc_high));
     assign admit_desc_a = desc_low;
     assign admit_desc_b = desc_high;
 
@@ -403,11 +544,6 @@ module kd_bank_ctrl (
     wire [3:0]   admit_onehot;
     wire [3:0]   drop_onehot;
     wire [3:0]   release_onehot;
-    wire [3:0]   take_desc_onehot_a;
-    wire [3:0]   take_desc_onehot_b;
-
-    genvar descriptor;
-    genvar slot;
 
     generate
         for (descriptor = 0; descriptor < 4; descriptor = descriptor + 1) begin : decode
@@ -417,8 +553,6 @@ module kd_bank_ctrl (
             assign admit_onehot_b[descriptor] = admit_b & (admit_desc_b == INDEX);
             assign drop_onehot[descriptor] = (drop_a & (drop_desc_a == INDEX)) | (drop_b & (drop_desc_b == INDEX));
             assign release_onehot[descriptor] = release_valid & (release_desc == INDEX);
-            assign take_desc_onehot_a[descriptor] = take_a & (take_desc_a == INDEX);
-            assign take_desc_onehot_b[descriptor] = take_b & (take_desc_b == INDEX);
         end
     endgenerate
 
@@ -441,21 +575,24 @@ module kd_bank_ctrl (
                     cb_q[7 * descriptor +: 7] <= entry_cb_a;
                     carrier_q[descriptor] <= 1'b0;
                     parity_q[descriptor] <= entry_parity_a;
+                    size_q[6 * descriptor +: 6] <= entry_pages_a;
                 end else if (admit_onehot_b[descriptor]) begin
                     words_q[10 * descriptor +: 10] <= entry_words_b;
                     tail_q[5 * descriptor +: 5] <= entry_tail_b;
                     cb_q[7 * descriptor +: 7] <= entry_cb_b;
                     carrier_q[descriptor] <= 1'b1;
                     parity_q[descriptor] <= entry_parity_b;
+                    size_q[6 * descriptor +: 6] <= entry_pages_b;
                 end
             end
 
-            // page map, cleared at admission and filled as slots are first written
+            // page map, cleared at admission and filled as slots are first written,
+            // one cycle after the take
             wire [6:0]  take_page;
             wire [39:0] take_entry;
 
-            assign take_page = take_desc_onehot_b[descriptor] ? take_page_b : take_page_a;
-            assign take_entry = ({40{take_desc_onehot_a[descriptor]}} & take_slot_a) | ({40{take_desc_onehot_b[descriptor]}} & take_slot_b);
+            assign take_page = map_write_b[descriptor] ? map_write_page_b : map_write_page_a;
+            assign take_entry = ({40{map_write_a[descriptor]}} & map_write_slot_a) | ({40{map_write_b[descriptor]}} & map_write_slot_b);
 
             for (slot = 0; slot < 40; slot = slot + 1) begin : map
                 always @(posedge clk_core) begin
@@ -503,7 +640,7 @@ module kd_bank_ctrl (
     assign cmp_b_valid = complete_b_q;
     assign cmp_b_desc = complete_b_desc;
 
-    // bank arbitration: drain read, then carrier A, then carrier B
+    // bank order is drain read, carrier A, carrier B
     wire read_hit_a;
     wire read_hit_b;
 
@@ -516,8 +653,6 @@ module kd_bank_ctrl (
     wire [7:0]    bank_write;
     wire [63:0]   bank_address;
     wire [1023:0] bank_data;
-
-    genvar bank;
 
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : port

@@ -38,16 +38,6 @@ module kd_drain (
     localparam [2:0] BUFFER_WORDS = 3'd5;
     localparam [2:0] CREDITS = 3'd6;
 
-    // next block, taken from the queue head
-    reg          next_valid;
-    reg  [1:0]   next_desc;
-    reg  [9:0]   next_final;
-    reg  [4:0]   next_tail;
-    reg  [6:0]   next_cb;
-    reg          next_carrier;
-    reg          next_parity;
-    reg  [6:0]   next_first_page;
-
     // block being requested
     reg          block_valid;
     reg  [1:0]   block_desc;
@@ -104,76 +94,63 @@ module kd_drain (
     reg  [15:0]  blocks_a_q;
     reg  [15:0]  blocks_b_q;
 
+    // the head of the queue is the block being read, and it is popped with its last
+    // request, so the queue count includes it and the next head starts in the next cycle
+    wire [9:0] head_words;
+    wire [6:0] head_page;
+
+    assign head_words = desc_words[10 * q_desc +: 10];
+    assign head_page = desc_pages[280 * q_desc +: 7];
+
     // request decisions
-    wire consumed;
-    wire credit_ok;
-    wire issue;
-    wire final_word;
-    wire page_end;
-    wire start;
-    wire next_free;
+    wire       consumed;
+    wire       credit_ok;
+    wire       issue;
+    wire [3:0] request_offset;
+    wire [6:0] request_page_now;
+    wire       final_word;
+    wire       page_end;
+    wire [4:0] beat_count;
+    wire [6:0] beat_cb;
+    wire       beat_carrier;
+    wire       beat_parity;
+    wire [1:0] beat_desc;
 
     assign consumed = ready_q & sent_valid;
     assign credit_ok = (credit_used < CREDITS) | consumed;
-    assign issue = block_valid & credit_ok;
-    assign final_word = word == block_final;
-    assign page_end = (word[3:0] == 4'hf) | final_word;
-    assign start = next_valid & (!block_valid | (issue & final_word));
-    assign next_free = !next_valid | start;
-    assign q_pop = q_valid & next_free;
+    assign issue = (block_valid | q_valid) & credit_ok;
+    assign request_offset = block_valid ? word[3:0] : 4'd0;
+    assign request_page_now = block_valid ? page : head_page;
+    assign final_word = block_valid ? (word == block_final) : (head_words == 10'd1);
+    assign page_end = (request_offset == 4'hf) | final_word;
+    assign beat_count = !final_word ? 5'd16 : (block_valid ? block_tail : desc_tail[5 * q_desc +: 5]);
+    assign beat_cb = block_valid ? block_cb : desc_cb[7 * q_desc +: 7];
+    assign beat_carrier = block_valid ? block_carrier : desc_carrier[q_desc];
+    assign beat_parity = block_valid ? block_parity : desc_parity[q_desc];
+    assign beat_desc = block_valid ? block_desc : q_desc;
+    assign q_pop = issue & final_word;
 
-    // queue head fields
-    wire [9:0] head_words;
-    wire [9:0] head_final;
-
-    assign head_words = desc_words[10 * q_desc +: 10];
-    assign head_final = head_words - 10'd1;
-
-    always @(posedge clk_core) begin
-        if (rst_core) begin
-            next_valid <= 1'b0;
-        end else if (q_pop) begin
-            next_valid <= 1'b1;
-        end else if (start) begin
-            next_valid <= 1'b0;
-        end
-    end
-
-    always @(posedge clk_core) begin
-        if (q_pop) begin
-            next_desc <= q_desc;
-            next_final <= head_final;
-            next_tail <= desc_tail[5 * q_desc +: 5];
-            next_cb <= desc_cb[7 * q_desc +: 7];
-            next_carrier <= desc_carrier[q_desc];
-            next_parity <= desc_parity[q_desc];
-            next_first_page <= desc_pages[280 * q_desc +: 7];
-        end
-    end
-
-    // block word counter
+    // block state, taken from the queue head with its first request
     always @(posedge clk_core) begin
         if (rst_core) begin
             block_valid <= 1'b0;
-        end else if (start) begin
-            block_valid <= 1'b1;
-        end else if (issue & final_word) begin
-            block_valid <= 1'b0;
+        end else if (issue) begin
+            block_valid <= !final_word;
         end
     end
 
     always @(posedge clk_core) begin
-        if (start) begin
-            block_desc <= next_desc;
-            block_final <= next_final;
-            block_tail <= next_tail;
-            block_cb <= next_cb;
-            block_carrier <= next_carrier;
-            block_parity <= next_parity;
-            word <= 10'd0;
-            page <= next_first_page;
+        if (issue & !block_valid) begin
+            block_desc <= q_desc;
+            block_final <= head_words - 10'd1;
+            block_tail <= desc_tail[5 * q_desc +: 5];
+            block_cb <= desc_cb[7 * q_desc +: 7];
+            block_carrier <= desc_carrier[q_desc];
+            block_parity <= desc_parity[q_desc];
+            word <= 10'd1;
+            page <= head_page;
             ahead_slot <= 40'd2;
-            ahead_desc <= 4'd1 << next_desc;
+            ahead_desc <= 4'd1 << q_desc;
         end else if (issue) begin
             word <= word + 10'd1;
             if (word[3:0] == 4'hf) begin
@@ -212,10 +189,6 @@ module kd_drain (
     end
 
     // request register
-    wire [4:0] beat_count;
-
-    assign beat_count = final_word ? block_tail : 5'd16;
-
     always @(posedge clk_core) begin
         if (rst_core) begin
             request_valid <= 1'b0;
@@ -226,13 +199,13 @@ module kd_drain (
 
     always @(posedge clk_core) begin
         if (issue) begin
-            request_bank <= word[2:0];
-            request_row <= {page, word[3]};
-            request_tag <= {block_parity, block_cb, beat_count, final_word, word == 10'd0, block_carrier};
-            request_page <= page;
+            request_bank <= request_offset[2:0];
+            request_row <= {request_page_now, request_offset[3]};
+            request_tag <= {beat_parity, beat_cb, beat_count, final_word, !block_valid, beat_carrier};
+            request_page <= request_page_now;
             request_page_end <= page_end;
             request_final <= final_word;
-            request_desc <= block_desc;
+            request_desc <= beat_desc;
         end
     end
 
@@ -283,9 +256,8 @@ module kd_drain (
         end
     end
 
-    // output stage: dq_ready reaches only load enables
-    // every east word is written at the tail, and the tail moves only when the word stays,
-    // so the wide buffer enables do not wait for dq_ready
+    // dq_ready reaches only load enables. every east word is written at the tail, and the
+    // tail moves only when the word stays, so the wide buffer enables do not wait for it
     wire load_out;
     wire buffer_held;
     wire push;

@@ -9,7 +9,7 @@ module kd_page_search (
     output wire [6:0]   high_page
 );
 
-    // a tree of 2:1 choices, registered after four of its seven levels and at its root;
+    // a tree of 2:1 choices, registered after four of its seven levels and at its root.
     // a page handed out while a result is on its way may be in it, so hold drops that result
     reg  [7:0]  group_any;
     reg  [7:0]  group_many;
