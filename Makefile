@@ -115,8 +115,8 @@ ci-model:
 
 # signoff ends in PARTIAL or OPEN with exit 0 when every failure is listed as pending
 ci-function:
-	signoff run signoff/kahala_demap.toml --only lock,design,bench --out $(CI_OUT)/function
+	signoff run signoff/kahala_demap.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 
 ci-early: $(STAMPS)/globalplace.done
-	signoff run signoff/kahala_demap.toml --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early
+	signoff run signoff/kahala_demap.toml -j 8 --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early
