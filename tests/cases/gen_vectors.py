@@ -916,6 +916,24 @@ def pages():
     run.apb_poll(STATUS, 3 << 12, 7 << 12)
     run.apb_read(STATUS, 3 << 12 | 1 << 8 | 8, 0x7FFF)
     run.dq_mode(0)
+
+    # two full blocks of B wait while B drops a short slot's block, then B stores one more
+    run.wait_blocks(0, 4)
+    run.wait_blocks(1, 1)
+    run.dq_mode(2)
+    small = make_config(rng, 3, 2, 1, 0, 4096, 4096)
+    more = [make_spec(run, 1, configs[1], prb_first=10, symbol=1), make_spec(run, 1, small, prb_first=20, symbol=2),
+            make_spec(run, 1, small, prb_first=30, symbol=3, data_count=res_needed(small) // 3),
+            make_spec(run, 1, small, prb_first=40, symbol=4)]
+    for spec in more:
+        run.load(1, spec.weights)
+    run.wl_limit(len(run.loads))
+    previous = plans[1]
+    for spec in more:
+        previous = release(run, 1, spec, previous)
+    run.wait_re(1, previous.end)
+    run.wait_core(3000)
+    run.dq_mode(0)
     run.finish()
     return run
 
