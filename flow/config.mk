@@ -50,6 +50,9 @@ export POST_RESIZE_TCL = $(HOOK_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/place_repair.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
+# The builder otherwise pads every free branch to the deepest gated one (runs r03 and r05).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10

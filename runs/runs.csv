@@ -2,3 +2,5 @@ run,date,rtl,stage_reached,clock_ps,setup_wns_ps,setup_tns_ps,hold_wns_ps,overfl
 r01-synth-stock,2026-12-20,92d6ce3 worktree,synthesis,909,,,,,,144028,31535,r01_synth_stock.rst
 r02-place-gated,2026-12-20,92d6ce3 worktree,detailed placement,909,0.0,0.0,not timed,,,118033,30850,r02_place_gated.rst
 r03-cts-stock,2026-12-20,92d6ce3 worktree,clock tree,909,-759,,not timed,,,,,r03_cts_stock.rst
+r04-place,2026-12-20,deea2a3,detailed placement,909,-0.2,-0.2,not timed,,,119955,31184,r04_place.rst
+r05-cts-noinsertion,2026-12-20,92d6ce3 worktree,clock tree,909,,,not timed,,,,,r05_cts_no_insertion.rst
