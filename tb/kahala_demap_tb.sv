@@ -225,7 +225,7 @@ module kahala_demap_tb;
         forever #5.0 apb_pclk = ~apb_pclk;
     end
 
-    // helpers
+    // bench tasks
     function automatic int unsigned next_random(inout int unsigned state);
         state ^= state << 13;
         state ^= state >> 17;
