@@ -308,6 +308,8 @@ Floorplan
 ---------
 
 The outline is a rectangle whose height is 1.5 times its width, sized for 52% utilization of cells and macros at the first synthesis.
+The floorplan hook derives it from the synthesized netlist: with 15,435 um2 of cells and 14,045 um2 for the ten macros (each 16.72 by 84.0 um), 52% gives a core of 56,755 um2, that is 194.5 by 291.9 um (run r04).
+The 291.9 um height holds the two bank rows of 84 um with the drain's channel between them, and the 194.5 um width holds four macro columns in the east half with 20.16 um pin channels between the mirrored pairs.
 
 =============  ====================================================================
 Region         Contents
