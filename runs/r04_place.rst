@@ -34,3 +34,15 @@ Hold was not timed, because the clocks are ideal until the tree exists.
 
 The own floorplan check passed in CI on the same RTL (commit deea2a3, ``make ci``: 4 passed, 0 failed), after the pin regions were drawn 1 um short of the edge thirds.
 ``EQ_CMULT`` stays at 2: it is the lowest value that meets the throughput, and 4 would add about 22,000 cells to a design already above the planned 50,000.
+
+``signoff run signoff/kahala_demap.toml --early`` on the same ``3_place.odb``:
+
+::
+
+    PASS  placement    2 of 2 items passed, 30 s
+    PASS  exceptions   3 of 3 items passed, 253 s
+    PASS  constrained  19 of 19 items passed, 254 s
+    PASS  sdc          23 of 23 items passed, 255 s
+    SIGNOFF PARTIAL kahala_demap (not signed off): 4 passed
+
+The lock was not compared in that clone, which had no locked folder beside it.
