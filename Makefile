@@ -86,8 +86,13 @@ ci-flow: check-placed
 early: $(STAMPS)/place.done
 	signoff run signoff/kahala_demap.toml -j 8 --early $(RESULTS)/3_place.odb --out build/signoff-early
 
+# The sign-off command over every check, then the own scripts for what it does not measure
+# (flow/own_checks.mk). Every one runs; the target fails if any of them fails.
 signoff: $(STAMPS)/final.done
-	signoff run signoff/kahala_demap.toml -j 8
+	status=0; signoff run signoff/kahala_demap.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k -f flow/own_checks.mk own-checks RESULTS=$(RESULTS) \
+		OWN_CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
