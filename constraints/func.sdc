@@ -11,10 +11,12 @@ set_clock_uncertainty -hold 8 [get_clocks core]
 # carrier clocks
 # Each carrier clock is the core clock behind one clock gate that is enabled on every second
 # (carA) or fourth (carB) core edge, so every core-carrier path is timed at one core period.
+# The clock-tree script splits each gate into copies beside their loads, and the clock is
+# defined on every copy.
 create_generated_clock -name carA -source [get_ports clk_core] -edges {1 2 5} \
-    [get_pins u_clock_reset.u_gate_a.u_icg/GCLK]
+    [get_pins u_clock_reset.u_gate_a.u_icg*/GCLK]
 create_generated_clock -name carB -source [get_ports clk_core] -edges {1 2 9} \
-    [get_pins u_clock_reset.u_gate_b.u_icg/GCLK]
+    [get_pins u_clock_reset.u_gate_b.u_icg*/GCLK]
 set_clock_uncertainty -setup 54.6 [get_clocks carA]
 set_clock_uncertainty -hold 8 [get_clocks carA]
 set_clock_uncertainty -setup 109.1 [get_clocks carB]

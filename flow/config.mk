@@ -51,15 +51,21 @@ export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/place_repair.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
-# The builder otherwise pads every free branch to the deepest gated one (runs r03 and r05).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree is built on the clock nets that the pre-tree hook leaves, down to the clock pins of
+# the gates, each of which drives its registers directly (run r06).
+export CTS_ARGS = -clk_nets {clk_core_root apb_pclk} -sink_clustering_enable -sink_clustering_size 16 \
+	-sink_clustering_max_diameter 30 -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
+	-repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
+export CLOCK_BALANCE_TCL = $(HOOK_DIR)/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl

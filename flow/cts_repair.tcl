@@ -2,6 +2,7 @@
 # constraints are read again before timing is repaired.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+source $::env(CLOCK_BALANCE_TCL)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -111,6 +111,8 @@ proc ::remove_dead_drivers {net} {
 }
 
 # stitch
+set output_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 dict for {c chain} $chains {
     set previous [[$block findBTerm "scan_in\[$c\]"] getNet]
     if {$previous eq "NULL"} {
@@ -124,10 +126,19 @@ dict for {c chain} $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
+    # Most chains end on a register without reset, so each output is held low outside test mode
+    # and is known after reset.
     set port [$block findBTerm "scan_out\[$c\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $previous
+    set output_net [odb::dbNet_create $block "scan_out_gated\[$c\]"]
+    $port connect $output_net
+    set gate [odb::dbInst_create $block $output_gate_master "scan_out_gate_$c"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $output_net
+    $gate setLocation {*}[[lindex $chain end] getLocation]
+    $gate setPlacementStatus PLACED
     if {$old ne "NULL"} {
         ::remove_dead_drivers $old
     }

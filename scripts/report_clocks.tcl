@@ -155,8 +155,10 @@ if {$spef ne ""} {
     }
 } else {
     source $platform/setRC.tcl
+    # clock wires as the tree script estimates them, on M5
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    puts "parasitics: estimated from placement, with the platform's layer and wire values"
+    puts "parasitics: estimated from placement, with the platform's signal wire values and M5 for clock wires"
 }
 puts "arrivals at SS without derates, from the clock ports and their SDC driving cells"
 

@@ -16,6 +16,7 @@ TOKEN = re.compile(r"""
 BUFFER = re.compile(r"^(BUFx|HB\dxp)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDCx)")
 SCAN_FLOP = re.compile(r"^SDFHx")
+AND_GATE = re.compile(r"^AND2x")
 OTHER_REGISTER = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 
 
@@ -205,6 +206,13 @@ def trace(netlist):
             source, target = net(pins, "A"), net(pins, "Y")
             if source and target:
                 through.setdefault(source, []).append((target, 1 if INVERTER.match(master) else 0))
+        elif AND_GATE.match(master):
+            # an output gate passes its other input while test_mode is high
+            first, second, target = net(pins, "A"), net(pins, "B"), net(pins, "Y")
+            if target and first == "test_mode" and second:
+                through.setdefault(second, []).append((target, 0))
+            elif target and second == "test_mode" and first:
+                through.setdefault(first, []).append((target, 0))
         elif SCAN_FLOP.match(master):
             flops[name] = net(pins, "QN")
             scan_input = net(pins, "SI")
