@@ -97,5 +97,5 @@ A finding whose test has not run yet says so in the last column.
    * - DR17
      - After stitching, 15 of the 16 scan chains end on a register without reset, so ``scan_out`` is unknown after reset in functional mode.
      - minor
-     - End each chain on a register that the reset clears.
-     - ``scripts/sim_reset_x.sh`` on the stitched netlist (fails; open). Ending each chain on its nearest reset register was tried on the r04 placement and left two chains, which hold only storage registers, without one.
+     - Each chain ends in an AND gate with ``test_mode``, placed by the stitching hook, so ``scan_out`` is low in functional mode.
+     - ``scripts/sim_reset_x.sh`` on the stitched netlist of the r04 placement restitched with the gates passes. Ending each chain on its nearest reset register had been tried first and left two chains, which hold only storage registers, without one.

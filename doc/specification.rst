@@ -272,6 +272,16 @@ carA, carB  within 40 ps of the core tree's mean at crossing flops  420 ps
 Skew is at most 80 ps within each domain and between launch and capture flops of every core-carrier crossing.
 All ten macros hang on the core tree behind their own clock gates, balanced with the flops that talk to them.
 
+The tree is built in three steps.
+Before the tree, ``flow/clock_tree.tcl`` splits every storage clock gate and then each carrier gate into copies with the same clock, enable and test enable, each placed at the centre of a compact group of loads that it drives directly.
+A group holds at most 24 register clock pins (16 for a carrier gate), a gate's clock pin counting as five, within 16 um of half perimeter.
+The carrier clocks are defined on every copy of their gate, so each carrier is still one clock behind one logical gate, entered in the carrier's region.
+A BUFx24 beside the pin drives the root net, because the port's driver could not drive the 150 um to the centre of the registers.
+The tree builder then builds the tree from that root down to the clock pins of the gates and the free registers, with no subtree below any gate, so that a gated register sits one gate below the tree where a free register sits one buffer below it.
+Carrier registers behind a storage gate sit one gate deeper still.
+After the tree, ``flow/clock_balance.tcl`` puts delay buffers on each leaf net whose registers are clocked before 315 ps, which lifts the free registers to the gated ones.
+Tree nets between tree cells are routed on M5 to M7.
+
 Resets
 ------
 
@@ -303,6 +313,7 @@ The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), 
 In shift mode the core and carrier flops shift on ``clk_core`` through open gates, and the pclk flops shift on ``apb_pclk`` on chains of their own, so no chain mixes clocks and no lock-up latch is needed.
 Scan flops are ``SDFH*``, which have only QN, so chains invert.
 The scan ports stand in the RTL, with ``scan_out`` driven low until insertion.
+Each chain ends in an AND gate with ``test_mode``, so ``scan_out`` is low in functional mode and known after reset, whether or not the chain's last register has a reset (DR17).
 
 Floorplan
 ---------

@@ -4,3 +4,4 @@ r02-place-gated,2026-12-20,92d6ce3 worktree,detailed placement,909,0.0,0.0,not t
 r03-cts-stock,2026-12-20,92d6ce3 worktree,clock tree,909,-759,,not timed,,,,,r03_cts_stock.rst
 r04-place,2026-12-20,deea2a3,detailed placement,909,-0.2,-0.2,not timed,,,119955,31184,r04_place.rst
 r05-cts-noinsertion,2026-12-20,92d6ce3 worktree,clock tree,909,,,not timed,,,,,r05_cts_no_insertion.rst
+r06-cts-own,2026-12-20,b2eccf1 worktree,clock tree (13 trials),909,,,not timed,,,,,r06_clock_tree.rst
