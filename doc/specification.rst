@@ -8,6 +8,9 @@ Complete code blocks leave through one decoder queue in completion order.
 The block is one flat level, ``kahala_demap``, implemented in ASAP7 at a 1.1 GHz core clock (SS, 0.63 V, 100 C) with about 50,000 cells and ten ``fakeram_256x128`` macros.
 Ports, registers and the outcome of colliding requests are given in the interface specification (doc/interface.rst).
 
+The RTL is frozen at commit deea2a3.
+A later change to rtl/ needs a reason from a report, a review finding or a failing test, named in its commit.
+
 Carriers
 --------
 
