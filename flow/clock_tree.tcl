@@ -178,6 +178,11 @@ set pin_box [$clock_port getBBox]
 $input_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 3]}]
 $input_buffer setPlacementStatus PLACED
 
+# The enables and test enable of the copies were one pin each until now.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+
 global_connect
 detailed_placement
 
