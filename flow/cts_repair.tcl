@@ -3,6 +3,12 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 source $::env(CLOCK_BALANCE_TCL)
+
+# test pins
+# The flow leaves scan_en and test_mode free so that shift paths get hold repair. Their setup
+# at the core period is no requirement, because they switch only at the scan period in shift mode
+# and are held in functional mode, so repair leaves it alone. Hold from them stays timed.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
