@@ -12,8 +12,12 @@ REPORTS := $(FLOW_WORK)/reports/asap7/kahala_demap/base
 # scan twin, and SDF* and ICG* stay barred: scan flops come from flow/scan_swap.tcl.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+# Thread counts are fixed, so that a rebuild repeats a run exactly. Detailed routing is most of
+# the run at this size and takes the whole machine.
+CORES := 8
+CORES_route := 14
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 # inputs of each stage, by content
 INPUTS_synth := $(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/config.mk flow/synth.tcl
@@ -61,7 +65,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 define stage_rule
 $(STAMPS)/$(1).sum: $(STAMPS)/$(PREVIOUS_$(1)).sum
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).sum $(STAMPS)/$(PREVIOUS_$(1)).done
-	$$(ORFS) $$(STEPS_$(1))
+	$$(ORFS) $$(if $$(CORES_$(1)),NUM_CORES=$$(CORES_$(1))) $$(STEPS_$(1))
 	cp $$< $$@
 endef
 $(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call stage_rule,$(stage))))
