@@ -23,9 +23,13 @@ proc ::leaf_arrivals {} {
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             continue
         }
-        set net [get_full_name [get_nets -of_objects $pin]]
-        if {![dict exists $nets $net] || [dict get $nets $net] < $arrival} {
-            dict set nets $net $arrival
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [[$iterm getNet] getName]
+        if {![dict exists $nets $net]} {
+            dict set nets $net [list $arrival [list $iterm]]
+        } else {
+            lassign [dict get $nets $net] latest iterms
+            dict set nets $net [list [expr {max($latest, $arrival)}] [lappend iterms $iterm]]
         }
     }
     return $nets
@@ -37,8 +41,8 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     estimate_parasitics -placement
     set arrivals [::leaf_arrivals]
     set early {}
-    dict for {net arrival} $arrivals {
-        if {$arrival < $balance_target} {
+    dict for {net entry} $arrivals {
+        if {[lindex $entry 0] < $balance_target} {
             lappend early $net
         }
     }
@@ -47,22 +51,27 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         break
     }
 
-    # one delay cell between each early net's driver and its loads
+    # one delay cell ahead of the registers of each early net
+    # Other loads of the net, such as buffers of the tree below it, keep their arrival.
     foreach name $early {
         set net [$balance_block findNet $name]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
+        set registers [lindex [dict get $arrivals $name] 1]
         incr balance_count
         set inner [odb::dbNet_create $balance_block "clock_balance_net_$balance_count"]
         $inner setSigType CLOCK
         set cell [odb::dbInst_create $balance_block $balance_master "clock_balance_$balance_count"]
-        $driver disconnect
-        $driver connect $inner
-        [$cell findITerm A] connect $inner
-        [$cell findITerm Y] connect $net
-        $cell setLocation {*}[[$driver getInst] getLocation]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $inner
+        set x 0
+        set y 0
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $inner
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        $cell setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
         $cell setPlacementStatus PLACED
     }
     global_connect

@@ -10,7 +10,10 @@ source $::env(CLOCK_BALANCE_TCL)
 # and are held in functional mode, so repair leaves it alone. Hold from them stays timed.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_timing_helper
+
+# Setup only: hold repair on this tree needs a delay cell on most of the 20,000 shift paths
+# between chain neighbours on different branches (run r08), which did not converge.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_connect
