@@ -1,0 +1,59 @@
+r08: full run with the own clock tree
+====================================
+
+``make signoff`` was started from a clean clone of commit b0a7a58 in an empty build folder.
+Synthesis, floorplan and placement ran once (23:33 to 00:05, the longest step being global placement at 13.7 minutes).
+The tree stage was restarted three times in the same build folder, each time after a fix to a tree-stage script, so that only the tree stage and the stages after it ran again.
+
+Tree stage, first start (b0a7a58)
+---------------------------------
+
+The carrier enable drove all 527 copies of carrier B's gate with no buffer, and the repair after the tree stalled:
+
+::
+
+       527  577.0 3444.4  909.8 1837.6 v _193653_/Y (AND2x2_ASAP7_75t_R)
+    [INFO RSZ-0094] Found 11292 endpoints with setup violations.
+
+Fix (3dbf7b0): ``repair_design`` in the pre-tree hook, after the copies are made. It inserted 450 buffers in 108 nets.
+
+Tree stage, second start (3dbf7b0)
+----------------------------------
+
+Setup then started from 10,306 violating endpoints, led by ``test_mode`` to ``scan_out[15]`` at -2,780 ps and by ``scan_en`` into the scan-enable pins.
+Those ports switch only at the scan period in shift mode and are held in functional mode, so their setup at the core period is no requirement.
+Fix (4725f19): the repair after the tree leaves the setup of ``scan_en`` and ``test_mode`` alone and keeps their hold timed.
+
+Tree stage, third start (4725f19)
+---------------------------------
+
+Setup was repaired to +0.47 ps, but hold repair found 28,140 endpoints, most of them shift paths from a register's QN to its chain neighbour's SI, and did not converge:
+
+::
+
+    [INFO RSZ-0046] Found 28140 endpoints with hold violations.
+         6130 |       0 |    7122 |            0 |    +1.6% | -146.402 | -1739669.000 | u_staging_b.rows[2].u_row.accumulator[77]$_DFFE_PP_/SI
+
+A hold path read on the e13 trial tree showed the cause of the largest misses: padding a leaf net that also fed a leaf buffer had delayed that buffer's whole subtree, so chain neighbours on different branches sat up to 200 ps apart.
+Fix (0d544aa): the balance puts its delay cells ahead of the early registers only, and the repair after the tree and at global route is setup only, leaving hold for the routed database.
+
+Tree stage, fourth start (0d544aa)
+----------------------------------
+
+The balance added 721 delay cells in four passes, and setup repair ended at +0.45 ps with no violating endpoint.
+``scripts/report_clocks.tcl`` on ``4_cts.odb`` (SS, no derates, placement parasitics with clock wires on M5):
+
+======  =========  ======  =======  ======  =======
+Domain  Registers  Min ps  Mean ps  Max ps  Skew ps
+======  =========  ======  =======  ======  =======
+core    8,119      313.9   326.4    353.2   39.3
+carA    6,184      314.8   342.6    375.2   60.4
+carB    6,184      315.5   349.5    385.4   70.0
+pclk    204        209.4   211.4    213.9   4.5
+macros  10         319.1   352.6    366.0   46.9
+======  =========  ======  =======  ======  =======
+
+No crossing pair of the 14,694 differs by more than 80 ps; the worst differs by 69.6 ps.
+The tree holds 1,489 buffers and 4,514 clock gates (the 427 storage and 2 carrier gates of synthesis, with their copies, and the 10 macro gates).
+The core cap of 350 ps is missed by 3.2 ps and the macro clock pins reach 366 ps.
+``scripts/report_cells.tcl`` on the same database: 117,832 logic cells, 7,975 taps, SLVT 14.7% of logic cells, utilization 57.6%.
