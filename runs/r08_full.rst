@@ -57,3 +57,13 @@ No crossing pair of the 14,694 differs by more than 80 ps; the worst differs by 
 The tree holds 1,489 buffers and 4,514 clock gates (the 427 storage and 2 carrier gates of synthesis, with their copies, and the 10 macro gates).
 The core cap of 350 ps is missed by 3.2 ps and the macro clock pins reach 366 ps.
 ``scripts/report_cells.tcl`` on the same database: 117,832 logic cells, 7,975 taps, SLVT 14.7% of logic cells, utilization 57.6%.
+
+Hold before routing
+-------------------
+
+The flow's sessions load both corners.
+Read that way, ``4_cts.odb`` of the fourth start has 24,785 hold-violating endpoints (SI 8,993 to -165 ps, D 11,954 to -135 ps, ENA 2,011, SE 1,806, ports 21).
+Read with the fast corner alone, as sign-off reads it, the same database has 3,108 (SI 2,440 to -72 ps, D 647 to -41 ps, ports 21).
+The carrier clocks are generated at the gate copies, and with both corners loaded their latency up to the copies is taken at the slow corner in the fast view, so most of the first count is not real.
+Hold repair therefore belongs in a session with the fast corner alone, followed by a setup check with the slow corner alone; on this run it is left for an ECO on the routed database.
+Both counts come from ``report_checks``-style path searches on the flow's SDC, in which ``scan_en`` and ``test_mode`` are free.
