@@ -92,8 +92,10 @@ early: $(STAMPS)/place.done
 
 # The sign-off command over every check, then the own scripts for what it does not measure
 # (flow/own_checks.mk). Every one runs; the target fails if any of them fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv for the record check.
+SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/final.done
-	status=0; signoff run signoff/kahala_demap.toml -j 8 || status=1; \
+	status=0; signoff run signoff/kahala_demap.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k -f flow/own_checks.mk own-checks RESULTS=$(RESULTS) \
 		OWN_CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
