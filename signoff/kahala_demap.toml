@@ -10,6 +10,17 @@ gds = "build/flow/results/asap7/kahala_demap/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[31]"]
+reason = "registers are word-aligned, APB4 protection is ignored, and no register has a bit 31 (interface specification, APB4 and register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["re_a_data[64]", "re_b_data[64]", "re_a_data[73]", "re_a_data[74]", "re_a_data[75]", "re_a_data[76]",
+         "re_b_data[73]", "re_b_data[74]", "re_b_data[75]", "re_b_data[76]"]
+reason = "weights are per PRB pair, so the PRB index's low bit selects nothing, and the OFDM symbol index is informative only, since REs arrive in symbol order with slot flags (interface specification, RE input)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
