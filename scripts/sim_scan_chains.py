@@ -198,6 +198,7 @@ def net(pins, pin):
 def trace(netlist):
     # forward edges through buffers, inverters, assignments and scan flops
     through = {}
+    and_gates = []
     scan_loads = {}
     flops = {}
     other_registers = []
@@ -207,12 +208,7 @@ def trace(netlist):
             if source and target:
                 through.setdefault(source, []).append((target, 1 if INVERTER.match(master) else 0))
         elif AND_GATE.match(master):
-            # an output gate passes its other input while test_mode is high
-            first, second, target = net(pins, "A"), net(pins, "B"), net(pins, "Y")
-            if target and first == "test_mode" and second:
-                through.setdefault(second, []).append((target, 0))
-            elif target and second == "test_mode" and first:
-                through.setdefault(first, []).append((target, 0))
+            and_gates.append((net(pins, "A"), net(pins, "B"), net(pins, "Y")))
         elif SCAN_FLOP.match(master):
             flops[name] = net(pins, "QN")
             scan_input = net(pins, "SI")
@@ -222,6 +218,27 @@ def trace(netlist):
             other_registers.append(name)
     for source, target in netlist.assigns:
         through.setdefault(source, []).append((target, 0))
+
+    # nets that carry test_mode itself, through buffers or pairs of inverters
+    test_mode_nets = set()
+    pending = [("test_mode", 0)]
+    seen = {("test_mode", 0)}
+    while pending:
+        current, parity = pending.pop()
+        if parity == 0:
+            test_mode_nets.add(current)
+        for target, inversion in through.get(current, []):
+            state = (target, parity ^ inversion)
+            if state not in seen:
+                seen.add(state)
+                pending.append(state)
+
+    # an output gate passes its other input while test_mode is high
+    for first, second, target in and_gates:
+        if target and first in test_mode_nets and second:
+            through.setdefault(second, []).append((target, 0))
+        elif target and second in test_mode_nets and first:
+            through.setdefault(first, []).append((target, 0))
 
     def successors(start):
         found = []
