@@ -67,3 +67,33 @@ Read with the fast corner alone, as sign-off reads it, the same database has 3,1
 The carrier clocks are generated at the gate copies, and with both corners loaded their latency up to the copies is taken at the slow corner in the fast view, so most of the first count is not real.
 Hold repair therefore belongs in a session with the fast corner alone, followed by a setup check with the slow corner alone; on this run it is left for an ECO on the routed database.
 Both counts come from ``report_checks``-style path searches on the flow's SDC, in which ``scan_en`` and ``test_mode`` are free.
+
+Routing and final stage (0d544aa)
+---------------------------------
+
+Global routing at 14 threads took 11.5 minutes with no overflow (M2 33%, M3 46%, M4 18%, M5 22%, M6 4%, M7 2% used), and no repair, as set for this run.
+Detailed routing took 92 minutes at 14 threads and peaked at 46 GB, nearly the whole machine: iteration 0 ended with 36,020 violations, iteration 1 with 4,618, and the run ended clean.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Design area 32683 um^2 58% utilization.
+
+The final stage (fill, extraction, GDS) took 12 minutes.
+
+Own scripts on the final database, ``6_final.v`` and ``6_final.spef``:
+
+======  =========  ======  =======  ======  =======
+Domain  Registers  Min ps  Mean ps  Max ps  Skew ps
+======  =========  ======  =======  ======  =======
+core    8,119      286.6   302.8    324.0   37.4
+carA    6,184      286.0   315.9    338.3   52.3
+carB    6,184      290.2   323.3    352.9   62.7
+pclk    204        173.0   175.4    178.5   5.4
+macros  10         291.9   324.4    342.5   50.5
+======  =========  ======  =======  ======  =======
+
+- ``scripts/report_clocks.tcl`` with the extracted parasitics: every insertion cap and skew limit is met, no crossing pair of the 14,694 differs by more than 80 ps (worst 58.3 ps), and the carrier means are 13 and 21 ps above the core mean. PASS.
+- ``scripts/report_cells.tcl``: 117,832 logic cells, 7,975 taps, 71,897 fill and 92,847 decap cells; SLVT 14.7% of logic cells; utilization 57.6%. PASS.
+- ``scripts/sim_reset_x.sh``: no control output is unknown after reset, ``scan_out`` reads 0. PASS.
+- ``scripts/sim_scan_shift.sh`` first failed because its chain tracer knew ``test_mode`` only by name, and repair had buffered it ahead of the output gates; the tracer now follows the buffers.
