@@ -357,7 +357,25 @@ if {$unconnected == 0} {
 }
 
 # scan chains
-# Each scan flop's QN leads, through buffers and inverters only, to the next SI or to a scan_out port.
+# Each scan flop's QN leads, through buffers and inverters only, to the next SI or to a scan_out
+# port, the last one through an AND gate whose other input is test_mode.
+proc carries_test_mode {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "test_mode"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {set driver [$iterm getInst]}
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 proc scan_successors {net} {
     set found {}
     set nets [list $net]
@@ -378,6 +396,11 @@ proc scan_successors {net} {
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {lappend nets [$output getNet]}
+                }
+            } elseif {[string match AND2x* $master]} {
+                set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+                if {[carries_test_mode [$other getNet]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend nets [[$inst findITerm Y] getNet]
                 }
             }
         }
