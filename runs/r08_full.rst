@@ -97,3 +97,33 @@ macros  10         291.9   324.4    342.5   50.5
 - ``scripts/report_cells.tcl``: 117,832 logic cells, 7,975 taps, 71,897 fill and 92,847 decap cells; SLVT 14.7% of logic cells; utilization 57.6%. PASS.
 - ``scripts/sim_reset_x.sh``: no control output is unknown after reset, ``scan_out`` reads 0. PASS.
 - ``scripts/sim_scan_shift.sh`` first failed because its chain tracer knew ``test_mode`` only by name, and repair had buffered it ahead of the output gates; the tracer now follows the buffers.
+
+Sign-off (da2fa3c)
+------------------
+
+The make process was stopped as its sign-off step began and started again as ``make signoff SIGNOFF_ARGS=--record`` in the same folder, so that the run's figures were written to runs/signoff.csv; every stage was then up to date and only the sign-off command and the own scripts ran.
+The command took 68 minutes at eight cores.
+The clone had no locked folder beside it, so the lock was not compared.
+
+::
+
+    FAIL  structure    5 of 6 items passed, 152 s
+    FAIL  electrical   7 of 13 items passed, 955 s
+            fail slew/func/SS: 670 pins over; worst _198909__copy12/SE 0.4241 ns (at most 0.32)
+    FAIL  slack        29 of 36 items passed, 965 s
+            fail setup/func/SS: -0.12377 ns (at least 0), u_clock_reset.car_rst_a$_DFF_P_/QN to u_clock_reset.u_gate_a.u_icg_copy511/ENA; 247 of 47276 endpoints miss, by 8.744 ns in all
+            fail hold/func/FF: -0.076842 ns (at least 0), scan_in[4] to u_demapper_b.s2_d2i_q[24]$_DFFE_PP_/SI; 3076 of 47275 endpoints miss, by 28.27 ns in all
+            fail hold/shift/FF: -0.071692 ns (at least 0), scan_in[4] to u_demapper_b.s2_d2i_q[24]$_DFFE_PP_/SI; 3064 of 67966 endpoints miss, by 26.12 ns in all
+    FAIL  rtl          4 of 6 items passed, 4100 s
+            fail registers: 4815 of 20977 registers' next states differ from the RTL
+            fail macros: 48 of 1390 macro inputs differ from the RTL
+    SIGNOFF FAIL kahala_demap (not signed off): 23 passed; failed: rtl, structure, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Passed: design, size, placement, bench, coverage, crossings, equiv, grid, lvs, macros, parasitics, corners, power (54.4 mW on the bench workload), gatesim, ir, exceptions, constrained, clocks, sdc, routing, mutants, drc (on 120 of 600 windows, as the command draws them) and goals.
+Setup in the shift mode and at the other corners of func passed; hold failed in both modes at SS, TT and FF.
+
+- structure: the sixteen unread inputs that the interface specification leaves unused were not listed; they are now under [[allow]] with their reasons, and ``signoff run --only structure`` was run again on the same database afterwards.
+- rtl: of the 20,977 registers, 4,450 were not matched by name to the RTL, 365 have next states that differ and 32 were undecided, and 48 bank address inputs were not matched. equiv, which compares the final netlist with the synthesized one, passes, and the bench passes on both netlists, so the difference lies between the RTL and the synthesized netlist or in the matching of registers. It has not been analysed.
+- slack and electrical: as listed in the pending list, with the causes given above.
+
+The mutant run left survivors 12, 14, 22 and 25 of all mutants and 91, 92 and 97 of the control mutants; the check passes.

@@ -6,4 +6,4 @@ r04-place,2026-12-20,deea2a3,detailed placement,909,-0.2,-0.2,not timed,,,119955
 r05-cts-noinsertion,2026-12-20,92d6ce3 worktree,clock tree,909,,,not timed,,,,,r05_cts_no_insertion.rst
 r06-cts-own,2026-12-20,b2eccf1 worktree,clock tree (13 trials),909,,,not timed,,,,,r06_clock_tree.rst
 r07-release-stock-tree,2026-12-20,b2eccf1,clock tree repair (stopped),909,-223,-44415,-415 (in repair),,,,,r07_release_stock_tree.rst
-r08-full,2026-12-21,b0a7a58 to 0d544aa (RTL deea2a3),clock tree (route running),909,0.45,0,not repaired,,,117832,18638,r08_full.rst
+r08-full,2026-12-21,b0a7a58 to da2fa3c (RTL deea2a3),sign-off (FAIL),909,-124,-8744,-77 (FF),0,0,117832,18638,r08_full.rst
