@@ -13,9 +13,10 @@ REPORTS := $(FLOW_WORK)/reports/asap7/kahala_demap/base
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Thread counts are fixed, so that a rebuild repeats a run exactly. Detailed routing is most of
-# the run at this size and takes the whole machine.
+# the run at this size; at 14 threads it peaked at 46 GB of the machine's 47 (run r08), so it
+# takes 10.
 CORES := 8
-CORES_route := 14
+CORES_route := 10
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 

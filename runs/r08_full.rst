@@ -127,3 +127,15 @@ Setup in the shift mode and at the other corners of func passed; hold failed in 
 - slack and electrical: as listed in the pending list, with the causes given above.
 
 The mutant run left survivors 12, 14, 22 and 25 of all mutants and 91, 92 and 97 of the control mutants; the check passes.
+
+The own scripts then ran from ``make signoff`` on the final database, with the scripts of commit 3be7a18 (the chain tracer fix included):
+
+::
+
+    PASS report_clocks
+    PASS report_cells
+    PASS sim_reset_x
+    PASS sim_scan_shift
+
+``make signoff`` ended with exit status 2, from the FAIL of the sign-off command, after 78 minutes for the command and the scripts.
+``signoff run --only structure`` on the same database after the unread inputs were listed: PASS, 7 of 7 items.
