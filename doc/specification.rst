@@ -282,7 +282,7 @@ The carrier clocks are defined on every copy of their gate, so each carrier is s
 A BUFx24 beside the pin drives the root net, because the port's driver could not drive the 150 um to the centre of the registers.
 The tree builder then builds the tree from that root down to the clock pins of the gates and the free registers, with no subtree below any gate, so that a gated register sits one gate below the tree where a free register sits one buffer below it.
 Carrier registers behind a storage gate sit one gate deeper still.
-After the tree, ``flow/clock_balance.tcl`` puts delay buffers on each leaf net whose registers are clocked before 315 ps, which lifts the free registers to the gated ones.
+After the tree, ``flow/clock_balance.tcl`` puts delay buffers ahead of the registers of each leaf net that is clocked before 315 ps, which lifts the free registers to the gated ones.
 Tree nets between tree cells are routed on M5 to M7.
 
 Resets
