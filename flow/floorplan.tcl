@@ -25,23 +25,22 @@ if {$macro_count != $macro_count_planned} {
 }
 
 # outline
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
+# The outline is fixed at the figures that 52% gave on the synthesis of the RTL freeze, so that a
+# later synthesis does not move it. The utilization that it leaves is printed as a check.
+set core_width 194.454
+set core_height 291.870
+set utilization_start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization_start - $utilization) > 0.02} {
+    utl::warn FLW 902 [format "starting utilization %.3f is off the planned %.2f" $utilization_start $utilization]
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
 
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin $core_right $core_top]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]]
 
-set line [format "outline: cells %.1f um2, %d macros %.1f um2, utilization %.2f, core %.3f x %.3f um (%.1f um2)" \
-    $cell_area $macro_count $macro_area $utilization $core_width $core_height [expr {$core_width * $core_height}]]
+set line [format "outline: cells %.1f um2, %d macros %.1f um2, utilization %.3f, core %.3f x %.3f um (%.1f um2)" \
+    $cell_area $macro_count $macro_area $utilization_start $core_width $core_height [expr {$core_width * $core_height}]]
 puts $line
 set report [open $::env(REPORTS_DIR)/2_outline.rpt w]
 puts $report $line

@@ -92,3 +92,8 @@ min = 1.0
 [[goal]]
 figure = "bench_demap_rate_b"
 min = 1.0
+
+# Outline at RTL freeze: 1.5:1, 52% of the cell and macro area of the frozen synthesis.
+[[goal]]
+figure = "die_area_um2"
+max = 58875.0
