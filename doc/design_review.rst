@@ -1,7 +1,7 @@
 kahala-demap design review
 ==========================
 
-The plan was read against the block owner's requirements by reviewers who had no part in it, working concrete cases through it.
+The plan was read against the block owner's requirements one kind of failure at a time (ordinary operation, limits, errors and mode changes, then budgets), with concrete cases worked through it step by step.
 Each finding below has its failing case, its severity, the fix taken into the specification, and the test or run that covers it.
 A finding whose test has not run yet says so in the last column.
 
@@ -99,3 +99,8 @@ A finding whose test has not run yet says so in the last column.
      - minor
      - Each chain ends in an AND gate with ``test_mode``, placed by the stitching hook, so ``scan_out`` is low in functional mode.
      - ``scripts/sim_reset_x.sh`` on the stitched netlist of the r04 placement restitched with the gates passes. Ending each chain on its nearest reset register had been tried first and left two chains, which hold only storage registers, without one.
+   * - DR18
+     - Run r08: the combinational carrier gate enable runs from ``car_rst_a`` through the activity and phase logic to the 530 enable pins of carA's gate copies, whose clock pins sit one gate ahead of the launching register. Setup fails at SS by 124 ps on 247 endpoints.
+     - serious
+     - Each gate enable becomes a core register computed one cycle ahead. Phase and reset keep their timing, and a carrier that becomes active gets its first edge at most one phase later. The arithmetic is in the specification under Clocks.
+     - Bench: every run passes with ``demap_rate_a`` and ``demap_rate_b`` at 1.000000 on the changed RTL. Sign-off setup at SS in the next full run.

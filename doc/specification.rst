@@ -8,7 +8,7 @@ Complete code blocks leave through one decoder queue in completion order.
 The block is one flat level, ``kahala_demap``, implemented in ASAP7 at a 1.1 GHz core clock (SS, 0.63 V, 100 C) with about 50,000 cells and ten ``fakeram_256x128`` macros.
 Ports, registers and the outcome of colliding requests are given in the interface specification (doc/interface.rst).
 
-The RTL is frozen at commit deea2a3.
+The RTL was frozen at commit deea2a3. One change followed, for timing: the carrier gate enables became registers (design review DR18).
 A later change to rtl/ needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Carriers
@@ -257,6 +257,13 @@ Each carrier clock is a branch of the core tree behind one integrated clock gate
 A free-running two-bit counter on core enables carA's gate on every second cycle and carB's on every fourth.
 The gate enable is also ANDed with the carrier's activity: REs in its FIFO, items in its pipeline or staging, or a reset in progress.
 The counter is held at zero by ``rst_core_n``, which enables both gates on every core edge during reset.
+
+Each gate enable is a core register, computed one cycle ahead from the counter's and the reset's next values and from the carrier's activity of the current cycle.
+The phase and the reset term therefore keep the timing of a combinational enable, and a carrier that becomes active gets its first edge one core cycle later than it would otherwise, at most two core cycles for carA and four for carB.
+An idle carrier sees no extra edge, because its activity changes only on its own edges or on a FIFO write, and the enable is judged again before the next edge of its phase.
+The register exists for timing.
+In run r08 the enable was combinational: the path from ``car_rst_a`` (clock pin at 325 ps, output at 407 ps) took 310 ps through the activity and phase logic and 505 ps more through the distribution to the 530 enable pins of carA's gate copies, and arrived at 1,223 ps against a required time of 1,099 ps (the copy's clock pin at 1,153 ps, less uncertainty and setup), so it failed by 124 ps.
+With the register the logic moves ahead of it, and the same distribution after a clock-to-output of about 80 ps arrives near 910 ps, about 190 ps inside the required time.
 In shift mode ``test_mode`` opens every gate.
 
 Every path between core and a carrier is timed at one core period, with no multicycle exception and no false path.

@@ -27,8 +27,9 @@ module kd_clock_reset (
     reg  [3:0] soft_count_b;
     wire [3:0] soft_next_a;
     wire [3:0] soft_next_b;
-    wire       enable_a;
-    wire       enable_b;
+    wire [1:0] divider_next;
+    reg        enable_a;
+    reg        enable_b;
 
     // reset pin register and reset tree root
     always @(posedge clk_core) begin
@@ -44,6 +45,8 @@ module kd_clock_reset (
             divider <= divider + 2'd1;
         end
     end
+
+    assign divider_next = rst_core ? 2'd0 : divider + 2'd1;
 
     // carrier soft reset sequence
     assign soft_next_a = rst_core ? 4'd0 :
@@ -79,10 +82,15 @@ module kd_clock_reset (
     end
 
     // gate enables
-    // The gate latches its enable while clk_core is low, so the divider value set at one
-    // core edge decides the next. carA passes the edges that leave 0 and 2, carB the edge that leaves 0.
-    assign enable_a = (!divider[0] && act_a) || car_rst_a;
-    assign enable_b = (divider == 2'd0 && act_b) || car_rst_b;
+    // The gate latches its enable while clk_core is low, so the divider value set at one core edge
+    // decides the next. carA passes the edges that leave 0 and 2, carB the edge that leaves 0.
+    // The enables are registers, because each drives the enable pins of about 500 gate copies
+    // across the die. Carrier activity therefore opens a gate one core cycle later, while the
+    // phase and the reset term keep their timing.
+    always @(posedge clk_core) begin
+        enable_a <= (!divider_next[0] && act_a) || car_rst_next_a;
+        enable_b <= (divider_next == 2'd0 && act_b) || car_rst_next_b;
+    end
 
     assign active_a = act_a | car_rst_a;
     assign active_b = act_b | car_rst_b;
