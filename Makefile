@@ -25,8 +25,8 @@ INPUTS_synth := $(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/config.mk 
 INPUTS_floorplan := $(STAMPS)/synth.sum flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 INPUTS_globalplace := $(STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl
 INPUTS_place := $(STAMPS)/globalplace.sum flow/place_repair.tcl flow/supplies.tcl
-INPUTS_cts := $(STAMPS)/place.sum flow/cts_repair.tcl flow/clock_tree.tcl flow/clock_balance.tcl
-INPUTS_route := $(STAMPS)/cts.sum flow/global_route.tcl
+INPUTS_cts := $(STAMPS)/place.sum flow/cts_repair.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_order.tcl
+INPUTS_route := $(STAMPS)/cts.sum flow/global_route.tcl flow/grt_repair.tcl
 INPUTS_final := $(STAMPS)/route.sum flow/final_report.tcl
 
 STEPS_synth := do-yosys-canonicalize do-yosys do-1_synth

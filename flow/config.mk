@@ -60,12 +60,16 @@ export CTS_ARGS = -clk_nets {clk_core_root apb_pclk} -sink_clustering_enable -si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
 export CLOCK_BALANCE_TCL = $(HOOK_DIR)/clock_balance.tcl
+export SCAN_ORDER_TCL = $(HOOK_DIR)/scan_order.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
+# The stock repair after global routing is replaced by the hook, which leaves hold out.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_repair.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl

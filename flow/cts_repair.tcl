@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 source $::env(CLOCK_BALANCE_TCL)
+source $::env(SCAN_ORDER_TCL)
 
 # test pins
 # The flow leaves scan_en and test_mode free so that shift paths get hold repair. Their setup

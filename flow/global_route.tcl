@@ -2,7 +2,3 @@
 # Only nets between tree cells take the clock range; the nets into the registers stay on the
 # signal layers.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
-
-# no repair at global route
-# Setup was repaired after the tree, and hold repair is left for the routed database (run r08).
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
