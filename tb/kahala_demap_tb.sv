@@ -24,6 +24,7 @@ module kahala_demap_tb;
     localparam int HOLD_CHECK  = 8'h41;
     localparam int RESET_LOADS = 8'h42;
     localparam int NO_GAP      = 8'h43;
+    localparam int STALL       = 8'h44;
     localparam int SIZE        = 8'h70;
     localparam int END         = 8'h7F;
 
@@ -611,6 +612,23 @@ module kahala_demap_tb;
         apb_synced = 1'b0;
     endtask
 
+    // the RE input of a carrier must stop taking offered REs for cycles in a row, within limit core cycles
+    task automatic wait_stall(int carrier, int cycles, int limit);
+        int still = 0;
+        int count;
+        for (int k = 0; k < limit && still < cycles && !stopped; k++) begin
+            count = re_count[carrier];
+            core_wait();
+            if (re_count[carrier] == count && re_offer[carrier])
+                still++;
+            else
+                still = 0;
+        end
+        if (still < cycles)
+            fail($sformatf("the RE input of %s never stopped for %0d core cycles within %0d, at RE %0d of %0d offered",
+                           carrier_name(carrier), cycles, limit, re_count[carrier], re_limit[carrier]));
+    endtask
+
     task automatic core_reset(int cycles);
         core_reset_request = cycles;
         core_wait();
@@ -757,6 +775,7 @@ module kahala_demap_tb;
                 end
             end
             NO_GAP: gap_index[a] = int'(b);
+            STALL: wait_stall(a, int'(b), int'(c));
             END: finish_run();
             default: fail($sformatf("unknown script operation 0x%02x at line %0d", op, position));
         endcase

@@ -34,6 +34,7 @@ RATE = 0x40
 HOLD_CHECK = 0x41
 RESET_LOADS = 0x42
 NO_GAP = 0x43
+STALL = 0x44
 SIZE = 0x70
 END = 0x7F
 
@@ -127,6 +128,9 @@ class Run:
 
     def re_mode(self, carrier, mode, probability=256):
         self.op(RE_MODE, carrier, mode, probability, f"RE {CARRIER_NAME[carrier]} " + ("every cycle" if mode == 0 else "with gaps"))
+
+    def stall(self, carrier, cycles, limit):
+        self.op(STALL, carrier, cycles, limit, f"RE input of {CARRIER_NAME[carrier]} stops for {cycles} core cycles within {limit}")
 
     def wl_mode(self, mode, probability=256):
         self.op(WL_MODE, 0, mode, probability, "loads " + ("every cycle" if mode == 0 else "with gaps"))
@@ -428,6 +432,18 @@ def backpressure():
     run.re_mode(1, 1, 200)
     run.wl_mode(1, 160)
     play(run, specs)
+
+    # dq_ready held low until blocks of B fill the four descriptors and B's RE input stops
+    for carrier in (0, 1):
+        run.wait_blocks(carrier, len(run.results(carrier)[0]))
+    run.dq_mode(2)
+    config = make_config(rng, 1, 2, 6, 0, 400, 400)
+    spec = make_spec(run, 1, config, prb_first=rng.randrange(60), symbol=rng.randrange(14))
+    loads = run.load(1, spec.weights)
+    run.wl_limit(loads[1])
+    release(run, 1, spec, run.slots[1][-1])
+    run.stall(1, 400, 8000)
+    run.dq_mode(1, 100)
     run.finish()
     return run
 
@@ -866,6 +882,10 @@ def deinterleave():
         (1, 1, 2, 2, 1, 76, 512),
         (1, 0, 1, 3, 1, 34, 50),
         (1, 0, 2, 4, 2, 2, 6),
+        # A: short blocks whose upper rows start and end inside one word (E/Qm of 1, 3, 4, 5, 9 and 10)
+        (0, 1, 1, 8, 4, 12, 20),
+        (0, 2, 2, 16, 8, 6, 24),
+        (0, 3, 2, 4, 2, 72, 80),
     )
     specs = ([], [])
     for carrier, qm, layers, cb_count, n_small, e_small, e_large in cases:
