@@ -3,8 +3,10 @@
 # chain moves on to the next group. Membership follows the placement as in the stitch after
 # global placement (15 columns of core and carrier registers, one chain of pclk registers).
 
-set order_block [ord::get_db_block]
-set order_dbu [$order_block getDbUnitsPerMicron]
+# The hook is sourced inside a procedure, so what the procedures below read is global.
+set ::order_block [ord::get_db_block]
+set ::order_dbu [$::order_block getDbUnitsPerMicron]
+set order_block $::order_block
 set order_core_chains 15
 set order_pclk_chain 15
 set order_band_height 20.0
