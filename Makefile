@@ -52,11 +52,11 @@ all: place
 $(foreach stage,$(STAGES),$(eval $(stage): $(STAMPS)/$(stage).done))
 
 # A stage's sum is rewritten only when the content of its inputs changes, so dates alone
-# never rerun a stage.
+# never rerun a stage. Each make writes its own temporary file, because CI reads the sums from
+# two makes at once.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_$*) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	rm -f $(RESULTS)/clock_period.txt
@@ -71,20 +71,25 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1).sum $(STAMPS)/$(PREVIOUS_$(1)).done
 endef
 $(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call stage_rule,$(stage))))
 
-# own checks of a placed database, in the flow's environment
+# own checks of a placed database, in the flow's environment, side by side
 CHECKED ?= $(RESULTS)/3_3_place_gp.odb
 VARS := $(FLOW_WORK)/objects/asap7/kahala_demap/base/vars.sh
 CHECK := source $(VARS) && DATABASE=$(CHECKED) OUTLINE_REPORT=$(REPORTS)/2_outline.rpt
+PLACED_CHECKS := floorplan flow_sdc func_sdc shift_sdc
+PLACED_JOBS ?= 4
+SCRIPT_floorplan := scripts/check_floorplan.tcl
+ENV_flow_sdc := SDC=constraints/func.sdc
+ENV_func_sdc := TEST_PINS=held SDC=constraints/func.sdc
+ENV_shift_sdc := TEST_PINS=held LIFT_CASE=test_mode SDC=constraints/shift.sdc
 
 check-placed: $(STAMPS)/globalplace.done
 	$(ORFS) vars > /dev/null
-	$(CHECK) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
-	$(CHECK) SDC=constraints/func.sdc $(OPENROAD) -no_splash -exit scripts/check_constraints.tcl \
-		2>&1 | tee $(REPORTS)/check_flow_sdc.log
-	$(CHECK) TEST_PINS=held SDC=constraints/func.sdc $(OPENROAD) -no_splash -exit scripts/check_constraints.tcl \
-		2>&1 | tee $(REPORTS)/check_func_sdc.log
-	$(CHECK) TEST_PINS=held LIFT_CASE=test_mode SDC=constraints/shift.sdc $(OPENROAD) -no_splash -exit scripts/check_constraints.tcl \
-		2>&1 | tee $(REPORTS)/check_shift_sdc.log
+	$(MAKE) --no-print-directory -k -j $(PLACED_JOBS) $(addprefix check-placed-,$(PLACED_CHECKS))
+
+# Each log is printed whole when its check ends, so that the checks' lines do not interleave.
+check-placed-%:
+	$(CHECK) $(ENV_$*) $(OPENROAD) -no_splash -exit $(or $(SCRIPT_$*),scripts/check_constraints.tcl) \
+		> $(REPORTS)/check_$*.log 2>&1; status=$$?; cat $(REPORTS)/check_$*.log; exit $$status
 
 ci-flow: check-placed
 
@@ -116,31 +121,51 @@ views: $(STAMPS)/final.done
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# continuous integration: function, then the flow through global placement
+# continuous integration: the model and function checks beside the flow through global placement,
+# then the placed database's own checks beside the early sign-off
 CI_OUT := build/ci
 CI_CHECKS := model function flow early
+CI_JOBS ?= 8
 
-.PHONY: ci $(addprefix ci-,$(CI_CHECKS))
+# CI places in a folder of its own and without the routability and timing-driven modes, which take
+# 15 of the 18 minutes of global placement. No CI check judges congestion or timing, and no stage
+# of the sign-off flow starts from this placement.
+CI_FLOW := FLOW_WORK=$(CURDIR)/$(CI_OUT)/flow GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0
+
+.PHONY: ci ci-placed $(addprefix ci-,$(CI_CHECKS))
 
 ci:
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.result
-	@for check in $(CI_CHECKS); do \
-		if $(MAKE) --no-print-directory ci-$$check > $(CI_OUT)/$$check.log 2>&1; then \
-			echo "pass ci-$$check" | tee $(CI_OUT)/$$check.result; \
-		else \
-			echo "FAIL ci-$$check (log $(CI_OUT)/$$check.log)" | tee $(CI_OUT)/$$check.result; tail -n 20 $(CI_OUT)/$$check.log; \
-		fi; \
-	done
-	@passed=$$(grep -l '^pass' $(CI_OUT)/*.result | wc -l); failed=$$(grep -l '^FAIL' $(CI_OUT)/*.result | wc -l); \
+	@$(MAKE) --no-print-directory ci-run-model ci-run-function & checks=$$!; \
+		$(MAKE) --no-print-directory ci-placed; wait $$checks
+	@passed=$$(grep -l '^pass' $(CI_OUT)/*.result | wc -l); failed=$$(($(words $(CI_CHECKS)) - passed)); \
 		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# A check without a result counts as failed.
+ci-run-%:
+	@if $(MAKE) --no-print-directory ci-$* $(CI_FLOW) > $(CI_OUT)/$*.log 2>&1; then \
+		echo "pass ci-$*" | tee $(CI_OUT)/$*.result; \
+	else \
+		echo "FAIL ci-$* (log $(CI_OUT)/$*.log)" | tee $(CI_OUT)/$*.result; tail -n 20 $(CI_OUT)/$*.log; \
+	fi
+
+ci-placed:
+	@if $(MAKE) --no-print-directory globalplace $(CI_FLOW) > $(CI_OUT)/place.log 2>&1; then \
+		$(MAKE) --no-print-directory ci-run-early & early=$$!; \
+		$(MAKE) --no-print-directory ci-run-flow; wait $$early; \
+	else \
+		for check in flow early; do \
+			echo "FAIL ci-$$check (flow through global placement, log $(CI_OUT)/place.log)" | tee $(CI_OUT)/$$check.result; \
+		done; \
+		tail -n 20 $(CI_OUT)/place.log; \
+	fi
 
 ci-model:
 	python3 model/test_model.py
 
 # signoff ends in PARTIAL or OPEN with exit 0 when every failure is listed as pending
 ci-function:
-	signoff run signoff/kahala_demap.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-
+	signoff run signoff/kahala_demap.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-early: $(STAMPS)/globalplace.done
-	signoff run signoff/kahala_demap.toml -j 8 --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early
+	signoff run signoff/kahala_demap.toml -j $(CI_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early

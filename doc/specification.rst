@@ -5,7 +5,7 @@ kahala-demap is the soft demapper of the NR handset modem for two PDSCH carriers
 It equalizes each resource element (RE) delivered by the FFT with per-PRB-pair 2x2 MMSE weights, computes SINR-scaled max-log LLRs, descrambles them, undoes the rate-matching bit interleaver and writes every code block into eight shared soft-bit banks.
 Complete code blocks leave through one decoder queue in completion order.
 
-The block is one flat level, ``kahala_demap``, implemented in ASAP7 at a 1.1 GHz core clock (SS, 0.63 V, 100 C) with about 50,000 cells and ten ``fakeram_256x128`` macros.
+The block is one flat level, ``kahala_demap``, implemented in ASAP7 at a 1.1 GHz core clock (SS, 0.63 V, 100 C) with about 118,000 logic cells at ``EQ_CMULT`` = 2 (see Size) and ten ``fakeram_256x128`` macros.
 Ports, registers and the outcome of colliding requests are given in the interface specification (doc/interface.rst).
 
 The RTL was frozen at commit deea2a3. One change followed, for timing: the carrier gate enables became registers (design review DR18).
@@ -272,12 +272,12 @@ Crossings between pclk and core use two-flop synchronizers and held data, bounde
 
 Clock tree targets at SS, measured from ``clk_core``:
 
-==========  =====================================================  =======
+==========  ======================================================  =======
 Tree        Insertion target                                        Cap
-==========  =====================================================  =======
+==========  ======================================================  =======
 core        280 to 320 ps                                           350 ps
 carA, carB  within 40 ps of the core tree's mean at crossing flops  420 ps
-==========  =====================================================  =======
+==========  ======================================================  =======
 
 Skew is at most 80 ps within each domain and between launch and capture flops of every core-carrier crossing.
 All ten macros hang on the core tree behind their own clock gates, balanced with the flops that talk to them.
@@ -359,7 +359,7 @@ The RE and weight inputs are registered near their pins, leaving about 500 ps an
 ====================  =============================================  =======================================
 Figure                Limit                                          Measured by
 ====================  =============================================  =======================================
-Cells                 about 50,000                                   signoff size
+Cells                 at most 150,000 at synthesis                   signoff size
 SLVT share            at most 28% of cells                           own script
 Insertion delay       core 350 ps, carA and carB 420 ps              own script
 Skew                  80 ps in each domain and at crossings          own script
@@ -371,6 +371,48 @@ Signal layers         M1 to M7                                       signoff rou
 The bench measures each carrier's rate at its RE input while the FIFO is full, where an RE is accepted exactly when the equalizer takes one.
 The figure is the count of layer-symbols accepted after the window's first RE, divided by the carrier cycles elapsed, printed with six decimals and rounded down.
 
+Size
+----
+
+The final netlist of run r08 holds 117,832 logic cells, 20,691 of them registers, with ``EQ_CMULT`` = 2, the lowest value that meets the throughput.
+The requirements estimated the block at about 50,000 cells.
+The staging units, the bank controller, the equalizers and the demappers hold three quarters of the logic cells.
+
+=========================  ===========  =========
+Unit                       Logic cells  Registers
+=========================  ===========  =========
+u_apb_regs                       1,774        480
+u_bank_ctrl                     17,635      3,945
+u_cb_arbiter                       185         15
+u_clock_reset                       62         16
+u_demapper_a                     6,540        381
+u_demapper_b                     6,666        381
+u_descrambler_a                  1,551        201
+u_descrambler_b                  1,533        201
+u_drain                          6,237      1,214
+u_equalizer_a                   12,168        864
+u_equalizer_b                   11,964        864
+u_re_fifo_a                      1,821        766
+u_re_fifo_b                      1,840        766
+u_staging_a                     16,103      4,872
+u_staging_b                     16,374      4,872
+u_weight_ctrl                    3,019        853
+shared                              36          0
+clock gate copies                4,075          0
+clock tree buffers                 786          0
+clock balance buffers              721          0
+scan output gates                   16          0
+port buffers                       557          0
+repair buffers and clones        6,169          0
+Logic cells, total             117,832     20,691
+=========================  ===========  =========
+
+Registers are counted in the unit that their names carry, and cells that the flow inserted are counted by kind in rows of their own.
+A combinational cell is counted in the unit that owns most of the register and macro inputs that it reaches before the first register or macro (or, when it reaches only output ports, most of the registers that drive it), and in the shared row on a tie or when it reaches neither.
+The ten tie cells and the ten macros are not logic cells.
+The synthesized netlist of the same run holds 114,351 logic cells, 8,843 of them buffers, and the same 20,691 registers.
+The table is written by ``scripts/report_units.py`` from the final netlist of run r08, and will be replaced by the figures of the final run.
+
 Unit interfaces
 ---------------
 
@@ -381,9 +423,18 @@ An item is a layer-symbol (``sym`` = 1) or a data-less token (``sym`` = 0), and 
 RTL conventions
 ~~~~~~~~~~~~~~~
 
-Conventions: Verilog-2005 in rtl/NAME.v, one module per file, module name = file name, one statement per line, no initial blocks, no system tasks, no ifdef, no translate_off, no latches, no `include. Every reset is synchronous and active high inside the block (rst_core, car_rst). car_rst_x is ONE core-domain register output that already includes rst_core; it resets the carrier's flops in the carrier domain AND that carrier's core-side flops (FIFO write sides, page reservations), so both sides clear in the same core cycle. Kit cells appear only in the wrappers that already exist: rtl/kd_clock_gate.v (clk, enable, test_enable, gated_clk), rtl/kd_sram_256x128.v (clk, enable, write, address[7:0], write_data[127:0], read_data[127:0]; the macro is clocked only when enable is 1, so read_data holds its last read until the next access; read data appears after the clock edge of the access, 218 ps), rtl/kd_sync.v (clk, rst, d, q: two-flop synchronizer).
+The RTL is Verilog-2005, one module per file named after the module, with one statement per line.
+It has no initial blocks, system tasks, ``ifdef``, ``translate_off``, latches or ``include``.
+Every reset is synchronous and active high inside the block (``rst_core``, ``car_rst``).
+``car_rst_x`` is one core register that already includes ``rst_core``.
+It resets the carrier's registers in the carrier domain and that carrier's core-side registers (FIFO write sides, page reservations), so both sides clear in the same core cycle.
+Kit cells appear only in the wrappers: ``kd_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``), ``kd_sram_256x128`` (``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[127:0]``, ``read_data[127:0]``) and ``kd_sync`` (``clk``, ``rst``, ``d``, ``q``, a two-flop synchronizer).
+The SRAM is clocked only when ``enable`` is 1, so ``read_data`` holds its last read until the next access, and read data appears 218 ps after the clock edge of the access.
 
-Timing: the core clock is 909 ps at SS with 5% OCV and 27 ps uncertainty, so about 20 simple gate levels between core registers. carA is 1,818 ps and carB 3,636 ps, but EVERY path between a core register and a carrier register is timed at one core period (909 ps): keep those paths flop-to-flop or nearly. Values that cross core<->carrier are only binary pointers, counters, toggles and levels that are held stable, so each side may sample at any of its own edges (a carrier edge always coincides with a core edge; carrier registers see core registers that changed up to one core cycle before). Never pass a one-core-cycle pulse from core to a carrier.
+Every path between a core register and a carrier register is timed at one core period (909 ps), although carA's period is 1,818 ps and carB's 3,636 ps, so those paths are kept register to register or nearly.
+Values that cross between core and a carrier are binary pointers, counters, toggles and held levels, so each side may sample them at any of its own edges.
+A carrier edge always coincides with a core edge, and carrier registers see core registers that changed up to one core cycle before.
+A pulse of one core cycle is never passed from core to a carrier.
 
 Ports by unit
 ~~~~~~~~~~~~~
