@@ -5,7 +5,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # coarse and fine synthesis, flat
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"]
 synth -flatten -run :fine {*}$synth_args
+
+# Registers with the same next state are kept apart until they are mapped, because the RTL
+# comparison of the sign-off cannot pair merged ones in this design. Dead registers still go.
+setattr -set keep 1 t:\$*dff*
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+setattr -unset keep t:\$_*DFF*
+opt_clean
+setattr -set keep 1 t:\$_*DFF*
 
 chformal -remove
 delete t:\$print
@@ -19,6 +26,7 @@ clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 
 # cells
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+setattr -unset keep t:*DFF*
 opt
 setundef -zero
 abc {*}$abc_args
