@@ -106,17 +106,9 @@ signoff: $(STAMPS)/final.done
 		OWN_CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
-# hand-off views: GDS, abstract LEF, Liberty a corner, netlist, SPEF and SDC
-# Each Liberty view is written in a session of its own, because with both corners loaded the fast
-# view takes the slow clock-to-output delays.
-VIEWS := build/views
-views: $(STAMPS)/final.done
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	done
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-		$(RESULTS)/kahala_demap.lef $(RESULTS)/kahala_demap_slow.lib $(RESULTS)/kahala_demap_fast.lib $(VIEWS)/
+# ECO stage between routing and the final stage, and the hand-off views
+include flow/eco.mk
+include flow/views.mk
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -1,0 +1,39 @@
+# hold and setup ECO on the routed database
+CORES_eco := 8
+ECO_MODES := func shift
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/kahala_demap/base
+INPUTS_eco := $(STAMPS)/route.sum flow/eco.mk flow/eco_hold.tcl flow/eco_setup.tcl constraints/func.sdc \
+	constraints/shift.sdc
+
+# The stage starts from the route stage's own database, of which 5_route.odb is a copy. It writes
+# 5_route.odb again, so that the final stage takes the patched design and a rerun of this stage
+# still starts from the routed one.
+ECO_START := $(RESULTS)/5_3_fillcell.odb
+ECO_RESULT := $(RESULTS)/5_5_eco.odb
+ECO_RUN := export FLOW_HOME=$(FLOW_HOME) && source $(VARS) && NUM_CORES=$(CORES_eco)
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+	$(ORFS) vars > /dev/null
+	input=$(ECO_START); \
+	for mode in $(ECO_MODES); do \
+		$(ECO_RUN) ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb \
+			$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_hold_$$mode.log || exit 1; \
+		input=$(RESULTS)/5_4_eco_$$mode.odb; \
+	done
+	$(ECO_RUN) ECO_INPUT=$(RESULTS)/5_4_eco_$(lastword $(ECO_MODES)).odb ECO_OUTPUT=$(ECO_RESULT) \
+		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log
+	for mode in $(ECO_MODES); do \
+		$(ECO_RUN) ECO_MODE=$$mode ECO_INPUT=$(ECO_RESULT) \
+			$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_check_$$mode.log || exit 1; \
+	done
+	cp $(ECO_RESULT) $(RESULTS)/5_route.odb
+	cp $< $@
+
+# the final stage follows the ECO
+INPUTS_final += $(STAMPS)/eco.sum
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum
+$(STAMPS)/final.done: $(STAMPS)/eco.done

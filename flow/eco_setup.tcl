@@ -1,0 +1,123 @@
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# parasitics
+# The nets that hold repair changed have no wires yet, so every net is estimated from placement
+# first and the extracted parasitics then replace the routed ones.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/eco_setup.spef
+write_spef $spef
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+read_spef $spef
+file delete $spef
+
+# constraints
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+proc report_setup {label} {
+    utl::info FLW 942 "$label: [sta::endpoint_violation_count max] setup endpoints below 0,\
+        worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+        total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+}
+report_setup "func at SS after hold repair"
+
+# cells and nets before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [$net getITermCount]
+}
+
+# repair
+# Hold buffers are kept as they are: removing or resizing one would reopen a hold miss at FF,
+# which this session does not see.
+set hold_buffers [get_cells -quiet hold*]
+if {[llength $hold_buffers]} {
+    set_dont_touch $hold_buffers
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+est::set_parasitics_src global_routing
+repair_timing -setup -skip_buffer_removal -verbose
+report_setup "func at SS after setup repair"
+
+# placement of new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# wires of changed nets
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [$net getITermCount]} {
+        dict set changed $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+utl::info FLW 943 "$added cells added, [dict size $changed] nets changed, $destroyed wires removed"
+global_route -end_incremental
+
+# detailed routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 944 "nets are left unrouted after the ECO"
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+write_db $::env(ECO_OUTPUT)
