@@ -106,9 +106,8 @@ signoff: $(STAMPS)/final.done
 		OWN_CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
-# ECO stage between routing and the final stage, and the hand-off views
+# ECO stage between routing and the final stage
 include flow/eco.mk
-include flow/views.mk
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
