@@ -105,7 +105,22 @@ global_route -end_incremental
 # detailed routing
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+# Such nets lose their wires too and the route is run again, twice at most.
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+    set stuck {}
+    foreach word [regexp -all -inline {[^\s(){}]+/[^\s(){}]+} $message] {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+            lappend stuck [[$iterm getNet] getName]
+        }
+    }
+    if {$attempt > 2 || [llength $stuck] == 0} {
+        utl::error FLW 945 "detailed routing of the ECO stopped: $message"
+    }
+    utl::warn FLW 946 "detailed routing stopped, wires of [join $stuck {, }] removed: $message"
+}
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
