@@ -109,6 +109,9 @@ signoff: $(STAMPS)/final.done
 # ECO stage between routing and the final stage
 include flow/eco.mk
 
+# hand-off views of the final database
+include flow/views.mk
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
 

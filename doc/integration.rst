@@ -1,0 +1,266 @@
+kahala-demap integration
+========================
+
+``kahala_demap`` is integrated as a hardened partition of the modem.
+The top places it from its abstract, times it from its Liberty views, balances its own clock tree to the block's insertion delays and joins the block's supply pins on M9.
+``make views`` writes the views from the routed database, and ``make check-views`` holds the timing views to flat timing of the block's netlist and parasitics.
+Every figure below was measured on the database of run r08 unless a line says otherwise.
+Figures that rest on the typical-only Liberty of the ``fakeram_256x128`` macros are marked as estimates.
+
+Views
+-----
+
+=================================  ===============================================================
+File                               Contents
+=================================  ===============================================================
+``kahala_demap.gds``               layout as routed and filled
+``kahala_demap.def``               placed and routed design
+``kahala_demap.lef``               abstract: signal pins, supply pins on M9, obstructions
+``kahala_demap.v``                 final netlist, without supply pins
+``kahala_demap_pg.v``              final netlist with supply pins
+``kahala_demap_SS.spef``           parasitics, slow corner (also ``_TT``, ``_FF``)
+``kahala_demap_func_SS.lib``       timing view, functional mode, slow corner (also ``_TT``, ``_FF``)
+``kahala_demap_shift_SS.lib``      timing view, shift mode, slow corner (also ``_TT``, ``_FF``)
+``kahala_demap_func.sdc``          the block's constraints, functional mode
+``kahala_demap_shift.sdc``         the block's constraints, shift mode
+``reports/clock_insertion.csv``    insertion delay per clock domain and at each macro clock pin
+``reports/pins.csv``               pin, direction, edge, layer and position
+``reports/scan_chains.csv``        scan chains with their ports, clocks and lengths
+=================================  ===============================================================
+
+The netlists leave out taps, fill and decap cells.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, which obstructs M1 to M9 over the whole outline, so the top routes around the block and reaches its signal pins at the edges.
+
+The parasitics are extracted from the final database with the kit's RC rules, in a session for each corner.
+ASAP7 has one set of rules, so the three files agree but for their header.
+
+Each timing view is written by ``write_timing_model`` in a session with its own corner's libraries alone, from the block's SDC of its mode with two changes that are made by script: the clock ports have no driving cell and the outputs no load.
+``write_timing_model`` counts a clock port's driving cell into every arc and the outputs' load into every clock-to-output arc, and on this block the 10 fF load alone added 29 ps to the clock-to-output arcs at SS.
+The data inputs are characterized at the transition that the SDC's driving cell (``BUFx2_ASAP7_75t_R``) gives into each pin's own load, without the driver's delay, which the top counts itself.
+The views carry no derate.
+In the sequential libraries the views are written with, the clock gates' CLK to GCLK fall arc has its ``when`` condition removed, because OpenSTA passes no clock edge through a gate whose ENA or SE is held at 1, and in shift mode ``test_mode`` holds SE.
+
+The hand-off SDC files are the project's constraints as sign-off reads them.
+They source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` refers each port budget to the register nearest the mean clock arrival, and they apply only where the block itself is timed flat.
+
+Clocks
+------
+
+==========  ==============  ========  ===============================================
+Clock       Port            Period    Relation
+==========  ==============  ========  ===============================================
+core        ``clk_core``    909 ps    reference of every core-side port
+carA        inside          1,818 ps  core behind a clock gate, every second edge
+carB        inside          3,636 ps  core behind a clock gate, every fourth edge
+pclk        ``apb_pclk``    10 ns     asynchronous to core
+scan        ``clk_core``    10 ns     replaces core in shift mode
+==========  ==============  ========  ===============================================
+
+Insertion delay from the clock ports at SS, without derates, with the extracted parasitics of run r08 (``scripts/report_clocks.tcl``, which drives each clock port with ``BUFx2_ASAP7_75t_R`` as the SDC does):
+
+=======  =========  =======  =======  =======  =======
+Domain   Registers  Min      Mean     Max      Skew
+=======  =========  =======  =======  =======  =======
+core     8,119      286.6    302.8    324.0    37.4
+carA     6,184      286.0    315.9    338.3    52.3
+carB     6,184      290.2    323.3    352.9    62.7
+pclk     204        173.0    175.4    178.5    5.4
+macros   10         291.9    324.4    342.5    50.5
+=======  =========  =======  =======  =======  =======
+
+Times are in ps.
+The macro clock pins range from 291.9 ps (``u_weight_ctrl.u_weight_b``) to 342.5 ps (``u_bank_ctrl.u_bank_6``), each listed in ``reports/clock_insertion.csv``, and are estimates, since the last stage drives the macros' typical-only pin load.
+No core-carrier crossing pair differs by more than 58.3 ps of the 80 ps allowed.
+The timing views give the insertion from an ideal edge at the pin as their clock tree path: ``clk_core`` 253 to 327 ps in functional mode and 253 to 337 ps in shift mode at SS, 183 to 252 ps at FF, and ``apb_pclk`` 108 to 118 ps at SS.
+
+The port budgets count from the mean clock arrival at the block's registers.
+Sign-off measured that arrival with the constraints as they stand (``BUFx2_ASAP7_75t_R`` at the clock port, 5% derates, mean of early and late) at:
+
+=======  =======  =======  =======
+Clock    SS       TT       FF
+=======  =======  =======  =======
+core     294 ps   238 ps   209 ps
+pclk     172 ps   129 ps   108 ps
+=======  =======  =======  =======
+
+The top clocks its registers on the core-side ports at the mean core arrival, that is, its own delay to the block's ``clk_core`` pin plus the block's insertion, and its registers on the APB port at the mean pclk arrival.
+The views start from an ideal edge at the clock pin, so the top adds the real arrival at ``clk_core`` and ``apb_pclk`` itself.
+The ``apb_pclk`` pin has a long net to the root of its tree (19 fF), so its insertion depends more on the top's driver than that of ``clk_core``, whose root buffer stands at the pin (2.6 fF).
+
+Resets
+------
+
+Both resets are synchronous and active low, and each needs its clock running.
+``rst_core_n`` is registered twice before it reaches the core and carrier registers, and the bench checks that every ready is low from the fourth core edge of it on.
+The bench and the reset simulation hold ``rst_core_n`` low for 20 to 24 core cycles and ``apb_presetn`` for 4 pclk cycles, and shorter pulses are not tested.
+A request written over APB during ``rst_core_n`` is carried out after it (interface specification, Requests that meet).
+A carrier's soft reset is requested by its ``SOFT_RESET`` bit and lasts 12 core cycles.
+
+APB crossing
+------------
+
+The register file runs on ``apb_pclk``, which has no relation to ``clk_core``.
+Commit, soft-reset and status requests cross as levels through two-flop synchronizers, and the configuration and the status snapshot cross as held data, so the top needs no relation between the clocks.
+Paths between the two domains are bounded by ``set_max_delay`` of 909 ps without clock latency and have no hold check.
+A status read waits a few pclk cycles for the snapshot from core, and a write to a carrier's registers waits while its commit is pending.
+
+Port budgets
+------------
+
+=========================================  ======  ======  ==========
+Ports                                      Input   Output  Clock
+=========================================  ======  ======  ==========
+``re_a_*``, ``re_b_*``, ``rst_core_n``     360 ps  360 ps  core
+``wl_*``                                   450 ps  450 ps  core
+``dq_*``                                   410 ps  410 ps  core
+``apb_*``                                  4 ns    4 ns    pclk
+``scan_in``, ``scan_out`` 0 to 14          30%     30%     core
+``scan_in[15]``, ``scan_out[15]``          30%     30%     pclk
+=========================================  ======  ======  ==========
+
+An input budget counts from the mean clock arrival to the signal at the pin, before the delay that the pin's own load adds to the outside driver, which the constraints take as ``BUFx2_ASAP7_75t_R``.
+An output budget is the time that the outside path takes before the capturing register's edge, with 10 fF on the pin.
+Every minimum delay is 0 ps, so the top's registers must be clocked at the mean arrival of the block's registers (see Clocks) for the budgets to hold.
+In shift mode every core-side port has 30% of the 10 ns scan period.
+
+Timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` times the top in tests/cases/views/ twice at SS and at FF in both modes: once with the block as its view, and once flat, with the block's netlist and its SPEF, the outside pins stitched onto the block's port nodes.
+The top holds a launching register and a ``BUFx2_ASAP7_75t_R`` at every input and a capturing register at every output, clocked at the block's mean arrival as flat timing measures it from an ideal edge at the pin (in functional mode core 287 ps at SS and 208 ps at FF, pclk 115 ps and 89 ps), with the budgets above set as the registers' clock-to-output and setup times.
+Both sides are timed without derates, since the views carry none.
+
+Setup and hold are compared at every port, at an input as referred to the output of the outside driver, and at an output for hold against flat timing with the late clock-to-output, which is the one arc that the view carries.
+The tolerance is 3 ps for the slew of the driver, plus a fifth of the wire delay of the port's net inside the block.
+The view starts such a net from an ideal edge at the pin, while flat timing counts part of the net's delay into the outside driver, about a sixth of it on this block.
+
+=============  ======  ===============================  ================  ======
+Mode, corner   Checks  Worst input, view less flat      Worst output      Result
+=============  ======  ===============================  ================  ======
+func, SS       1,056   11.0 ps (``apb_pwdata[20]``)     0.6 ps            pass
+func, FF       1,056   14.6 ps (``apb_pwdata[20]``)     1.0 ps            pass
+shift, SS      1,114   11.0 ps (``apb_pwdata[20]``)     0.6 ps            pass
+shift, FF      1,114   14.6 ps (``apb_pwdata[20]``)     1.0 ps            pass
+=============  ======  ===============================  ================  ======
+
+The inputs with long nets into the block differ the most: the APB inputs (24 to 32 fF, up to 69 ps of wire), ``scan_in[14]`` (5.8 ps at SS) and ``re_b_data[17]`` (4.1 ps at FF).
+The other inputs agree within 0.7 ps.
+In functional mode the chains 0 and 2 to 12 begin on a carB register, and their ``scan_in`` has no check in the functional view, because a view holds arcs only to clocks defined on its ports.
+The shift view times them.
+
+The check rejects views written the wrong way (functional mode, FF, run r08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checks out of tolerance
+   * - From the constraints as they stand (driving cell on the clock ports, 10 fF on the outputs)
+     - 1,055 of 1,056: clock-to-output 20 to 22 ps late at the core ports and 46 ps at APB, inputs 6 to 35 ps off
+   * - With the slow and the fast corner in one session
+     - 364 of 1,056: the clock-to-output arcs take the slow corner's arrival, 141 to 198 ps late
+
+The slack that the top reads through a view differs from flat timing by more than the view's own error, for two reasons that a Liberty view cannot express:
+
+- Hold at every output reads better through the view, because its clock-to-output arc is the late arrival: by up to 25.4 ps at SS and 16.7 ps at FF in functional mode, and 34.5 ps and 21.2 ps at ``scan_out`` in shift mode.
+- The outside driver sees an input pin as one lumped capacitance, so at the APB inputs the view reads setup 35.8 ps worse and hold 37.3 ps better than flat at SS (21.0 ps and 20.0 ps at FF), at ``scan_in[14]`` 16.5 ps and 16.9 ps, and at ``re_b_data`` up to 14.8 ps and 17.0 ps. At the other inputs the two agree within 4 ps.
+
+Hold at the block's outputs and at its APB, scan and ``re_b_data`` inputs is therefore timed flat at the top, or given these figures as margin.
+
+Outline and pins
+----------------
+
+The die is 198.774 by 296.190 um, with a core of 194.454 by 291.870 um.
+Signal pins lie on M4 at the west and east edges and on M5 at the south edge.
+``reports/pins.csv`` gives each pin's position, and ``scripts/report_pins.tcl`` holds the pins to the interface specification and to the edges below.
+The span is a fraction of the edge, counted from its south end (west and east) or its west end (south).
+
+=============================  =====  =====  =====
+Ports                          Edge   From   To
+=============================  =====  =====  =====
+``re_a_*``                     west   0.667  1.000
+``wl_*``                       west   0.333  0.667
+``re_b_*``                     west   0.000  0.333
+``dq_*``                       east   0.333  0.667
+``apb_*``                      south  0.000  0.500
+``rst_core_n``                 south  0.470  0.530
+``clk_core``                   south  0.490  0.510
+``test_mode``, ``scan_*``      south  0.500  1.000
+=============================  =====  =====  =====
+
+Supply and grid
+---------------
+
+The block has one supply pair, ``VDD`` and ``VSS``.
+Each is a pin of nine M9 straps, 1.6 um wide, running from y = 2.151 to 294.039 um on a 21.6 um pitch, ``VDD`` from x = 8.16 um and ``VSS`` from x = 5.36 um (left edges of the first straps).
+The top joins them on M9 or from the layer above.
+
+=======  ==========  ==========  ==========================================
+Layer    Width       Pitch       Use
+=======  ==========  ==========  ==========================================
+M1, M2   0.018 um    0.54 um     cell rails
+M5       0.120 um    5.4 um      vertical straps, and over each macro
+M6       0.288 um    5.4 um      horizontal straps, and over each macro
+M7       0.288 um    10.8 um     vertical straps
+M8       0.960 um    21.6 um     horizontal straps
+M9       1.600 um    21.6 um     vertical straps, the supply pins
+=======  ==========  ==========  ==========================================
+
+The figures below are sign-off's figures of run r08 (``signoff`` power and ir, typical corner, 0.7 V), and they are estimates, because the macros count with their typical-only Liberty and the 2.0 mW that sign-off adds to each of the ten.
+
+=============================================  ==================================
+Figure                                         Sign-off, run r08
+=============================================  ==================================
+Power on the bench workload (25.0 us)          54.4 mW
+of which macros                                22.8 mW, 20.0 mW of it added
+of which clock network                         18.8 mW
+Current on each rail (54.4 mW at 0.7 V)        77.7 mA
+Worst drop on VDD                              6.95 mV (0.99%) at (193.6, 152.0) um
+Worst drop on VSS                              8.59 mV (1.23%) at (194.0, 162.5) um
+Limit                                          3% on each rail
+=============================================  ==================================
+
+The drop was solved with the nine M9 pin straps of each rail as ideal sources over their whole length.
+A top that feeds the straps from bumps or from a coarser grid adds its own drop to these figures.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched by location after placement, each ending in an AND gate with ``test_mode`` ahead of its ``scan_out``.
+``scripts/sim_scan_chains.py`` traces them through the final netlist of run r08, and ``scripts/write_scan_table.tcl`` adds each chain's clock in shift mode:
+
+=========  ==========  ==============  ========  ==========
+Chain      Registers   Ports           Clock     Inverting
+=========  ==========  ==============  ========  ==========
+0          1,365       0               scan      yes
+1 to 4     1,366       1 to 4          scan      no
+5          1,365       5               scan      yes
+6 to 9     1,366       6 to 9          scan      no
+10         1,365       10              scan      yes
+11 to 14   1,366       11 to 14        scan      no
+15         204         15              pclk      no
+=========  ==========  ==============  ========  ==========
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+The scan flops (``SDFHx*``) have only QN, so chains 0, 5 and 10, with an odd number of registers, deliver their data inverted.
+Chains 0 to 14 hold the core and carrier registers and shift on ``clk_core``, and chain 15 holds the pclk registers and shifts on ``apb_pclk``, so no chain mixes clocks and none needs a lock-up latch.
+
+Shift procedure:
+
+1. Hold ``test_mode`` at 1 for the whole test. It opens every clock gate, so the carrier registers shift on ``clk_core``, and it lets each chain's last register through to ``scan_out``.
+2. Set ``scan_en`` to 1 and give 1,366 edges on ``clk_core`` and 204 on ``apb_pclk`` to load or unload every chain.
+3. Set ``scan_en`` to 0 for capture.
+
+The shift constraints time ``clk_core`` as the scan clock at 10 ns and give every core-side port 30% of that period.
+In functional mode ``test_mode`` and ``scan_en`` must be held at 0, as the functional constraints assume, and every ``scan_out`` is then held at 0, whether or not a chain's last register has a reset.
+
+Known limits
+------------
+
+- The block is not signed off. Sign-off of run r08 failed on setup at SS (-124 ps at the carrier gate enables, inside the block), on hold at every corner (worst -77 ps at FF, from ``scan_in[4]``) and on slew (670 pins at SS), as the README records. The views are those of this database.
+- The views carry no derate. The top's cell derate scales their clock-to-output arcs but not their setup and hold values, so the block's own on-chip variation is missing from the input checks.
+- The views hold no arc to a clock generated inside the block (carA, carB).
+- The SRAMs have a typical view only. The insertion at the macro clock pins and the power and drop figures are estimates. No data path from an input or to an output ends or starts at a macro pin, so the timing views do not rest on the macros' view.
+- The drop figures assume ideal sources on the block's M9 pins.
+- The abstract obstructs M1 to M9 over the whole outline, so no top-level net crosses the block.
+- Reset pulses shorter than those of the bench are not tested.

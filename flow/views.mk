@@ -1,0 +1,201 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+STA ?= sta
+RESULTS ?= build/flow/results/asap7/kahala_demap/base
+
+# results to hand off and where their views go
+# The flow's own results are built first, and results from elsewhere (VIEWS_RESULTS=...) are
+# taken as they stand.
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_OUT ?= build/views
+VIEWS_THREADS ?= 2
+VIEWS_DEPENDS ?= $(if $(and $(STAMPS),$(filter $(abspath $(RESULTS)),$(abspath $(VIEWS_RESULTS)))),$(STAMPS)/final.done)
+
+VIEWS_DESIGN := kahala_demap
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_WORK := $(VIEWS_OUT)/work
+VIEWS_LOGS := $(VIEWS_OUT)/logs
+VIEWS_REPORTS := $(VIEWS_OUT)/reports
+VIEWS_DATABASE := $(VIEWS_RESULTS)/6_final.odb
+VIEWS_VARS := $(VIEWS_WORK)/objects/asap7/$(VIEWS_DESIGN)/base/vars.sh
+VIEWS_RUN = mkdir -p $(VIEWS_LOGS) && export FLOW_HOME=$(FLOW_HOME) && source $(VIEWS_VARS)
+
+VIEWS_LAYOUT := $(addprefix $(VIEWS_OUT)/$(VIEWS_DESIGN),.lef .v _pg.v)
+VIEWS_FILES := $(addprefix $(VIEWS_OUT)/$(VIEWS_DESIGN),.gds .def) $(VIEWS_LAYOUT) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(mode).sdc \
+		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(mode)_$(corner).lib)) \
+	$(VIEWS_REPORTS)/clock_insertion.csv $(VIEWS_REPORTS)/pins.csv $(VIEWS_REPORTS)/scan_chains.csv
+
+.PHONY: views check-views
+views: $(VIEWS_FILES)
+
+# the flow's environment for these results, generated where the views are written
+$(VIEWS_VARS): flow/config.mk
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(abspath $(VIEWS_WORK)) vars > /dev/null
+
+# Liberty of one corner
+# The clock gates' CLK to GCLK fall arc carries a condition that OpenSTA reads as no edge once
+# ENA or SE is held at 1, as test_mode holds SE in shift mode, and the registers behind every
+# gate would then have no arcs in the view. The condition is taken off in a copy of the sequential
+# libraries.
+VIEWS_LIBS_SS := WC_NLDM_LIB_FILES
+VIEWS_LIBS_TT := TC_NLDM_LIB_FILES
+VIEWS_LIBS_FF := BC_NLDM_LIB_FILES
+$(VIEWS_WORK)/liberty/%.list: $(VIEWS_VARS)
+	rm -rf $(@D)/$* && mkdir -p $(@D)/$*
+	export FLOW_HOME=$(FLOW_HOME) && source $(VIEWS_VARS) && for lib in $${$(VIEWS_LIBS_$*)} $$ADDITIONAL_LIBS; do \
+		case $$(basename $$lib) in \
+		*_SEQ_*) \
+			copy=$(@D)/$*/$$(basename $$lib); \
+			sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$lib > $$copy; \
+			[[ $$(( $$(wc -l < $$lib) - $$(wc -l < $$copy) )) -eq $$(grep -c 'cell (ICG' $$lib) ]] \
+				|| { echo "FAIL views: $$lib does not have one conditional gate arc for each ICG cell"; exit 1; }; \
+			echo $$copy ;; \
+		*) echo $$lib ;; \
+		esac; \
+	done > $@.new
+	[[ $$(wc -l < $@.new) -ge 16 ]] && mv $@.new $@
+
+# SDC for the timing views
+# write_timing_model counts a driving cell into every arc from its port, and the load on the
+# outputs into every clock-to-output arc, so the clock ports keep no driving cell and the
+# outputs no load. The other inputs keep theirs, from which the view takes its input transitions.
+$(VIEWS_WORK)/%_views.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed -e 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' -e '/^set_load /d' $< > $@.new
+	[[ $$(grep -c -- '-pin Y \[all_inputs -no_clocks\]$$' $@.new) -eq 1 ]] && ! grep -q '^set_load' $@.new \
+		|| { echo "FAIL views: $< no longer sets one driving cell on all inputs and one load"; exit 1; }
+	mv $@.new $@
+
+ifneq ($(VIEWS_DEPENDS),)
+$(VIEWS_DATABASE) $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.def: $(VIEWS_DEPENDS)
+endif
+
+# layout
+$(VIEWS_OUT)/$(VIEWS_DESIGN).gds: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS_OUT)/$(VIEWS_DESIGN).def: $(VIEWS_RESULTS)/6_final.def
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS_LAYOUT) &: $(VIEWS_DATABASE) scripts/write_layout_views.tcl $(VIEWS_VARS)
+	$(VIEWS_RUN) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_OUT=$(VIEWS_OUT) \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_layout_views.tcl \
+		2>&1 | tee $(VIEWS_LOGS)/write_layout_views.log
+
+# parasitics, one session a corner
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_DATABASE) scripts/write_spef.tcl $(VIEWS_VARS)
+	$(VIEWS_RUN) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_CORNER=$* VIEW_SPEF=$@ \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_spef.tcl \
+		2>&1 | tee $(VIEWS_LOGS)/write_spef_$*.log
+
+# timing views, one session for each mode and corner
+define views_model
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1)_$(2).lib: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef \
+		$(VIEWS_WORK)/$(1)_views.sdc $(VIEWS_WORK)/liberty/$(2).list scripts/write_timing_model.tcl
+	$$(VIEWS_RUN) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef \
+		VIEW_SDC=$(VIEWS_WORK)/$(1)_views.sdc VIEW_LIBERTY="$$$$(cat $(VIEWS_WORK)/liberty/$(2).list)" \
+		VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_timing_model.tcl \
+		2>&1 | tee $(VIEWS_LOGS)/write_timing_model_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
+
+# hand-off constraints, as the project keeps them
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_%.sdc: constraints/%.sdc
+	mkdir -p $(@D) && cp $< $@
+
+# clock insertion with the slow corner's parasitics
+$(VIEWS_REPORTS)/clock_insertion.csv: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)_SS.spef \
+		scripts/report_clocks.tcl constraints/func.sdc
+	mkdir -p $(@D) && FLOW_HOME=$(FLOW_HOME) scripts/report_clocks.tcl $(VIEWS_DATABASE) constraints/func.sdc \
+		$@ $(VIEWS_OUT)/$(VIEWS_DESIGN)_SS.spef 2>&1 | tee $(VIEWS_REPORTS)/report_clocks.log
+
+# pins against the interface specification and the integration manual
+$(VIEWS_REPORTS)/pins.csv: $(VIEWS_DATABASE) scripts/report_pins.tcl doc/interface.rst doc/integration.rst
+	mkdir -p $(@D) && scripts/report_pins.tcl $(VIEWS_DATABASE) $@ 2>&1 | tee $(VIEWS_REPORTS)/report_pins.log
+
+# scan chains of the final netlist, with the clock of each
+$(VIEWS_REPORTS)/scan_chains.csv: $(VIEWS_OUT)/$(VIEWS_DESIGN).v scripts/sim_scan_chains.py \
+		scripts/write_scan_table.tcl constraints/shift.sdc $(VIEWS_WORK)/liberty/SS.list
+	mkdir -p $(@D)
+	python3 scripts/sim_scan_chains.py $< $(VIEWS_WORK)/scan_chains.txt 2>&1 | tee $(VIEWS_REPORTS)/scan_chains.log
+	VIEW_NETLIST=$< VIEW_CHAINS=$(VIEWS_REPORTS)/scan_chains.log VIEW_SDC=constraints/shift.sdc \
+		VIEW_LIBERTY="$$(cat $(VIEWS_WORK)/liberty/SS.list)" VIEW_TABLE=$@ \
+		$(STA) -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_scan_table.tcl \
+		2>&1 | tee $(VIEWS_REPORTS)/write_scan_table.log
+
+# check of the timing views against flat timing of the block's netlist and parasitics
+# The views are held to flat timing at the slow and the fast corner in both modes, and the check
+# must reject a view written the wrong way (from the project's SDC as it stands, and with both
+# corners in one session) and a pin moved off its edge.
+VIEWS_CHECK := $(VIEWS_OUT)/check
+VIEWS_CHECK_CORNERS := SS FF
+VIEWS_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK)/view_$(mode)_$(corner).pass))
+VIEWS_CHECK_RUN = $(STA) -no_splash -exit -threads $(VIEWS_THREADS) scripts/check_views.tcl
+
+check-views: $(VIEWS_CHECKS) $(VIEWS_CHECK)/wrong_sdc.rejected $(VIEWS_CHECK)/wrong_corners.rejected \
+		$(VIEWS_CHECK)/wrong_edge.rejected
+
+define views_check
+$(VIEWS_CHECK)/flat_$(1)_$(2).csv: $(VIEWS_OUT)/$(VIEWS_DESIGN).v $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef \
+		$(VIEWS_WORK)/liberty/$(2).list tests/cases/views/views_top.v tests/cases/views/$(1).sdc scripts/check_views.tcl
+	mkdir -p $$(@D) && CHECK_ROLE=flat CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+		CHECK_LIBERTY="$$$$(cat $(VIEWS_WORK)/liberty/$(2).list)" CHECK_TOP=tests/cases/views/views_top.v \
+		CHECK_SDC=tests/cases/views/$(1).sdc CHECK_TABLE=$$@ CHECK_NETLIST=$(VIEWS_OUT)/$(VIEWS_DESIGN).v \
+		CHECK_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef $$(VIEWS_CHECK_RUN) 2>&1 | tee $$(@:.csv=.log)
+
+$(VIEWS_CHECK)/view_$(1)_$(2).pass: $(VIEWS_CHECK)/flat_$(1)_$(2).csv $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1)_$(2).lib
+	CHECK_ROLE=view CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY="$$$$(cat $(VIEWS_WORK)/liberty/$(2).list)" \
+		CHECK_TOP=tests/cases/views/views_top.v CHECK_SDC=tests/cases/views/$(1).sdc \
+		CHECK_TABLE=$(VIEWS_CHECK)/view_$(1)_$(2).csv CHECK_VIEW=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1)_$(2).lib \
+		CHECK_FLAT_TABLE=$(VIEWS_CHECK)/flat_$(1)_$(2).csv $$(VIEWS_CHECK_RUN) 2>&1 | tee $$(@:.pass=.log)
+	touch $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(eval $(call views_check,$(mode),$(corner)))))
+
+# A wrong view must fail the check on the agreement itself, not on a crash.
+VIEWS_REJECTED = grep -q '^FAIL check_views: .* port checks of the view differ from flat timing' $(@:.rejected=.log) \
+	|| { echo "FAIL check-views: the check did not reject $(@F:.rejected=)"; exit 1; }
+
+$(VIEWS_CHECK)/wrong_sdc.lib: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)_FF.spef constraints/func.sdc \
+		$(VIEWS_WORK)/liberty/FF.list scripts/write_timing_model.tcl
+	mkdir -p $(@D) && $(VIEWS_RUN) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_FF.spef \
+		VIEW_SDC=constraints/func.sdc VIEW_LIBERTY="$$(cat $(VIEWS_WORK)/liberty/FF.list)" \
+		VIEW_MODE=func VIEW_CORNER=FF VIEW_LIB=$@ \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_timing_model.tcl 2>&1 | tee $(@:.lib=_write.log)
+
+$(VIEWS_CHECK)/wrong_corners.lib: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)_FF.spef $(VIEWS_WORK)/func_views.sdc \
+		$(VIEWS_WORK)/liberty/SS.list $(VIEWS_WORK)/liberty/FF.list tests/cases/views/write_two_corner_view.tcl
+	mkdir -p $(@D) && $(VIEWS_RUN) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_FF.spef \
+		VIEW_SDC=$(VIEWS_WORK)/func_views.sdc VIEW_LIBERTY_SLOW="$$(cat $(VIEWS_WORK)/liberty/SS.list)" \
+		VIEW_LIBERTY_FAST="$$(cat $(VIEWS_WORK)/liberty/FF.list)" VIEW_LIB=$@ \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) tests/cases/views/write_two_corner_view.tcl \
+		2>&1 | tee $(@:.lib=_write.log)
+
+$(VIEWS_CHECK)/wrong_%.rejected: $(VIEWS_CHECK)/wrong_%.lib $(VIEWS_CHECK)/flat_func_FF.csv
+	CHECK_ROLE=view CHECK_MODE=func CHECK_CORNER=FF CHECK_LIBERTY="$$(cat $(VIEWS_WORK)/liberty/FF.list)" \
+		CHECK_TOP=tests/cases/views/views_top.v CHECK_SDC=tests/cases/views/func.sdc \
+		CHECK_TABLE=$(@:.rejected=.csv) CHECK_VIEW=$< CHECK_FLAT_TABLE=$(VIEWS_CHECK)/flat_func_FF.csv \
+		$(VIEWS_CHECK_RUN) > $(@:.rejected=.log) 2>&1 \
+		&& { echo "FAIL check-views: the view $< passed"; exit 1; }; tail -n 25 $(@:.rejected=.log)
+	$(VIEWS_REJECTED)
+	touch $@
+
+$(VIEWS_CHECK)/wrong_edge.rejected: $(VIEWS_DATABASE) scripts/report_pins.tcl tests/cases/views/move_pin.tcl \
+		doc/interface.rst doc/integration.rst
+	mkdir -p $(@D) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_MOVED=$(VIEWS_CHECK)/wrong_edge.odb \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) tests/cases/views/move_pin.tcl \
+		2>&1 | tee $(VIEWS_CHECK)/wrong_edge_move.log
+	scripts/report_pins.tcl $(VIEWS_CHECK)/wrong_edge.odb $(VIEWS_CHECK)/wrong_edge.csv > $(VIEWS_CHECK)/wrong_edge.log 2>&1 \
+		&& { echo "FAIL check-views: report_pins passed a pin moved off its edge"; exit 1; }; \
+		tail -n 5 $(VIEWS_CHECK)/wrong_edge.log
+	grep -q '^  re_a_data\[0\] is on the east edge' $(VIEWS_CHECK)/wrong_edge.log \
+		|| { echo "FAIL check-views: report_pins failed for another reason"; exit 1; }
+	rm -f $(VIEWS_CHECK)/wrong_edge.odb
+	touch $@

@@ -1,0 +1,73 @@
+proc fail {reason} {
+    puts "FAIL write_layout_views: $reason"
+    exit 1
+}
+
+foreach name {VIEW_DATABASE VIEW_OUT} {
+    if {![info exists ::env($name)]} {
+        fail "$name is not set"
+    }
+}
+set database $::env(VIEW_DATABASE)
+set out $::env(VIEW_OUT)
+if {![file exists $database]} {
+    fail "$database is missing"
+}
+read_db $database
+set block [ord::get_db_block]
+set design [$block getName]
+
+# abstract
+write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+# netlists without the physical-only cells (taps, fill, decap)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} continue
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signal 1
+                break
+            }
+        }
+        if {!$signal} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/$design.v
+write_verilog -include_pwr_gnd -remove_cells $physical $out/${design}_pg.v
+
+# every port of the database must stand in the abstract, the supplies on M9
+set lef [read [open $out/$design.lef]]
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {![regexp "\n *PIN [string map {\[ \\\[ \] \\\]} [$bterm getName]]\n" $lef]} {
+        lappend missing [$bterm getName]
+    }
+}
+if {[llength $missing] > 0} {
+    fail "[llength $missing] ports are not in the abstract, such as [lrange $missing 0 4]"
+}
+foreach {supply use} {VDD POWER VSS GROUND} {
+    if {![regexp "\n *PIN $supply\n(.*?)\n *END $supply\n" $lef -> body]} {
+        fail "the abstract has no pin $supply"
+    }
+    if {![regexp "USE $use" $body]} {
+        fail "pin $supply of the abstract is not USE $use"
+    }
+    set layers [lsort -unique [regexp -all -inline {LAYER \S+} $body]]
+    set shapes [regexp -all {\n\s+RECT\s} $body]
+    if {$layers ne {{LAYER M9}} || $shapes == 0} {
+        fail "pin $supply of the abstract is not on M9 alone ($layers, $shapes shapes)"
+    }
+    puts "abstract: $supply with $shapes shapes on M9"
+}
+if {![regexp {\n *OBS\n} $lef]} {
+    fail "the abstract has no obstructions"
+}
+puts "abstract: [llength [$block getBTerms]] pins, obstructions present"
+puts "netlists: [llength $physical] physical-only masters left out"
+puts "PASS write_layout_views"
