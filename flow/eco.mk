@@ -1,6 +1,9 @@
 # hold and setup ECO on the routed database
 CORES_eco := 8
 ECO_MODES := func shift
+# Hold is repaired at the fast corner first, where nearly all of it fails, and then at the slow
+# corner, where clock paths that are longer than the data stretch more.
+ECO_CORNERS := FF SS
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/kahala_demap/base
 INPUTS_eco := $(STAMPS)/route.sum flow/eco.mk flow/eco_hold.tcl flow/eco_setup.tcl constraints/func.sdc \
 	constraints/shift.sdc
@@ -19,16 +22,23 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	$(ORFS) vars > /dev/null
 	input=$(ECO_START); \
-	for mode in $(ECO_MODES); do \
-		$(ECO_RUN) ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb \
-			$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_hold_$$mode.log || exit 1; \
-		input=$(RESULTS)/5_4_eco_$$mode.odb; \
-	done
-	$(ECO_RUN) ECO_INPUT=$(RESULTS)/5_4_eco_$(lastword $(ECO_MODES)).odb ECO_OUTPUT=$(ECO_RESULT) \
+	for corner in $(ECO_CORNERS); do \
+		for mode in $(ECO_MODES); do \
+			output=$(RESULTS)/5_4_eco_$${mode}_$$corner.odb; \
+			$(ECO_RUN) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output \
+				$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 \
+				| tee $(ECO_LOGS)/5_4_eco_hold_$${mode}_$$corner.log || exit 1; \
+			input=$$output; \
+		done; \
+	done; \
+	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULT) \
 		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log
-	for mode in $(ECO_MODES); do \
-		$(ECO_RUN) ECO_MODE=$$mode ECO_INPUT=$(ECO_RESULT) \
-			$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_check_$$mode.log || exit 1; \
+	for corner in $(ECO_CORNERS); do \
+		for mode in $(ECO_MODES); do \
+			$(ECO_RUN) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$(ECO_RESULT) \
+				$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 \
+				| tee $(ECO_LOGS)/5_6_eco_check_$${mode}_$$corner.log || exit 1; \
+		done; \
 	done
 	cp $(ECO_RESULT) $(RESULTS)/5_route.odb
 	cp $< $@

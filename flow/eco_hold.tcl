@@ -1,4 +1,7 @@
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+# one corner a session, as sign-off times it
+set corner $::env(ECO_CORNER)
+set corner_libs [dict create FF BC_NLDM_LIB_FILES SS WC_NLDM_LIB_FILES]
+foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(ECO_INPUT)
@@ -11,7 +14,7 @@ set block [ord::get_db_block]
 # estimated from placement first and the extracted parasitics then replace the routed ones.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_hold_$::env(ECO_MODE).spef
+set spef $::env(OBJECTS_DIR)/eco_hold_$::env(ECO_MODE)_$corner.spef
 write_spef $spef
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
@@ -38,13 +41,13 @@ proc report_hold {label} {
     utl::info FLW 932 "$label: [sta::endpoint_violation_count min] hold endpoints below 0 and $short\
         below 5 ps, worst [format %.1f $worst] ps"
 }
-report_hold "$::env(ECO_MODE) at FF"
+report_hold "$::env(ECO_MODE) at $corner"
 
 # check of a routed result
 if {![info exists ::env(ECO_OUTPUT)]} {
     if {[sta::endpoint_violation_count min] > 0} {
         report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
-        utl::error FLW 933 "hold fails at FF in $::env(ECO_MODE) mode"
+        utl::error FLW 933 "hold fails at $corner in $::env(ECO_MODE) mode"
     }
     exit
 }
@@ -67,7 +70,7 @@ est::set_parasitics_src global_routing
 # The margin covers the difference between placement estimates and the routed wires of the new
 # buffers, and the 4 to 6 ps that flat timing of the block inside a top takes off its hold slack.
 repair_timing -hold -hold_margin 10 -verbose
-report_hold "$::env(ECO_MODE) at FF after repair_timing"
+report_hold "$::env(ECO_MODE) at $corner after repair_timing"
 
 # endpoints that repair_timing leaves short (RSZ-0064)
 # Each endpoint under 5 ps gets a buffer of its own in front of the pin, one a round.
@@ -88,7 +91,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     utl::info FLW 935 "round $round: [llength $ends] endpoints under 5 ps buffered"
 }
-report_hold "$::env(ECO_MODE) at FF after repair"
+report_hold "$::env(ECO_MODE) at $corner after repair"
 
 # placement of new and resized cells
 set locked {}
