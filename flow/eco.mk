@@ -33,13 +33,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	done; \
 	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULT) \
 		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log
+	status=0; checks=""; \
 	for corner in $(ECO_CORNERS); do \
 		for mode in $(ECO_MODES); do \
-			$(ECO_RUN) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$(ECO_RESULT) \
-				$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 \
-				| tee $(ECO_LOGS)/5_6_eco_check_$${mode}_$$corner.log || exit 1; \
+			log=$(ECO_LOGS)/5_6_eco_check_$${mode}_$$corner.log; \
+			( $(ECO_RUN) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$(ECO_RESULT) NUM_CORES=4 \
+				$(OPENROAD) -no_splash -exit flow/eco_hold.tcl > $$log 2>&1 ) & checks="$$checks $$!"; \
 		done; \
-	done
+	done; \
+	for check in $$checks; do wait $$check || status=1; done; \
+	for corner in $(ECO_CORNERS); do for mode in $(ECO_MODES); do \
+		cat $(ECO_LOGS)/5_6_eco_check_$${mode}_$$corner.log; done; done; \
+	exit $$status
 	cp $(ECO_RESULT) $(RESULTS)/5_route.odb
 	cp $< $@
 
