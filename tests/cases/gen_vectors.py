@@ -444,6 +444,20 @@ def backpressure():
     release(run, 1, spec, run.slots[1][-1])
     run.stall(1, 400, 8000)
     run.dq_mode(1, 100)
+
+    # again with 64QAM blocks of 39 layer-symbols, so B runs on into its next block while the last words of
+    # the held block wait in the staging, and row 4 of the new block fills its head fragment (from lane 12)
+    # within four layer-symbols
+    for carrier in (0, 1):
+        run.wait_blocks(carrier, len(run.results(carrier)[0]))
+    run.dq_mode(2)
+    config = make_config(rng, 2, 1, 8, 0, 234, 234)
+    spec = make_spec(run, 1, config, prb_first=rng.randrange(60), symbol=rng.randrange(14))
+    loads = run.load(1, spec.weights)
+    run.wl_limit(loads[1])
+    release(run, 1, spec, run.slots[1][-1])
+    run.stall(1, 400, 8000)
+    run.dq_mode(1, 100)
     run.finish()
     return run
 
