@@ -170,7 +170,6 @@ APB write to a carrier's registers while its commit is pending  ``apb_pready`` l
 Commit while the carrier takes a set at first-of-slot           The carrier gets either the whole old or the whole new set.
 ``dq_ready`` falls with reads in flight                         The output buffer holds them; beats leave once, in order.
 ``rst_core_n`` during an APB commit or soft-reset request       The request is carried out after the reset.
-``rst_core_n`` after core has taken a commit                    The reset clears the committed set, even while COMMIT reads 1.
 ``apb_presetn`` during a pending commit                         The commit is abandoned or completed whole, never in part.
 Soft reset of a carrier while its block drains                  The drain completes; only the filling block is dropped.
 ==============================================================  ===============================================================
