@@ -5,7 +5,8 @@ ECO_MODES := func shift
 # corner, where clock paths that are longer than the data stretch more.
 ECO_CORNERS := FF SS
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/kahala_demap/base
-INPUTS_eco := $(STAMPS)/route.sum flow/eco.mk flow/eco_hold.tcl flow/eco_setup.tcl constraints/func.sdc \
+INPUTS_eco := $(STAMPS)/route.sum flow/eco.mk flow/eco_hold.tcl flow/eco_setup.tcl flow/eco_route.tcl \
+	constraints/func.sdc \
 	constraints/shift.sdc
 
 # The stage starts from the route stage's own database, of which 5_route.odb is a copy. It writes
@@ -31,8 +32,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 			input=$$output; \
 		done; \
 	done; \
-	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULT) \
+	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_5_eco_setup.odb \
 		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log
+	$(ECO_RUN) ECO_INPUT=$(RESULTS)/5_5_eco_setup.odb ECO_OUTPUT=$(ECO_RESULT) \
+		$(OPENROAD) -no_splash -exit flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_route.log
 	status=0; checks=""; \
 	for corner in $(ECO_CORNERS); do \
 		for mode in $(ECO_MODES); do \

@@ -1,0 +1,41 @@
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# detailed routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+# Such nets lose their wires too and the route is run again, twice at most.
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+    set stuck {}
+    foreach word [regexp -all -inline {[^\s(){}]+/[^\s(){}]+} $message] {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+            lappend stuck [[$iterm getNet] getName]
+        }
+    }
+    if {$attempt > 2 || [llength $stuck] == 0} {
+        utl::error FLW 945 "detailed routing of the ECO stopped: $message"
+    }
+    utl::warn FLW 946 "detailed routing stopped, wires of [join $stuck {, }] removed: $message"
+}
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 944 "nets are left unrouted after the ECO"
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+write_db $::env(ECO_OUTPUT)
