@@ -1,0 +1,57 @@
+r11: full run from a clean checkout with the ECO stage
+======================================================
+
+``make signoff SIGNOFF_ARGS=--record`` was started at 10:31 from a clean clone of commit 6dd9647 in an empty build folder.
+The clone was later brought to commit 094c676 by fast-forward while synthesis was running; the commits in between changed the bench cases, the interface specification, the run records and the views, none of them an input of a flow stage (the stages' inputs are hashed by content, and their sums did not change).
+It carries every fix since run r08: carrier gate enables as registers computed one cycle ahead, synthesis that keeps registers with equal next states apart, design and setup repair after global routing, scan chains ordered by clock net group after the tree, and the ECO stage on the routed database with hold repaired at FF and then at SS, one mode a session.
+
+Stages
+------
+
+===============  =========  =====================================================================
+Stage            Wall time  Result
+===============  =========  =====================================================================
+synthesis        8 min      114,430 cells, 29,235 um2; the fixed outline gives 0.520 utilization
+floorplan        1 min
+global place     20 min
+detailed place   9 min
+clock tree       14 min     613 balance cells in four passes; 971 carrier gate copies (467 carA,
+                            504 carB); setup repaired to +0.06 ps
+global route     20 min     no overflow (M2 34%, M3 47%, M4 18%, M5 24%, M6 and M7 5%);
+                            24 buffers on 17 slew and 1 capacitance miss; setup +0.13 ps
+detailed route   153 min    10 threads, peak 45.2 GB; violations 37,908, 4,931, 3,521, 107,
+                            2 and 0 after iterations 0 to 5
+===============  =========  =====================================================================
+
+ECO stage
+---------
+
+Hold was repaired with the extracted parasitics of the routed database, one corner and one mode a session, with a margin of 10 ps.
+
+============================  ==========  ==============  ========  ===========
+Session                       Below 0 ps  Below 5 ps      Worst ps  Cells added
+============================  ==========  ==============  ========  ===========
+func at FF, before            1,450       2,470           -86.4
+func at FF, after             0           0               +5.2      4,885
+shift at FF, before           0           8               +0.1
+shift at FF, after            0           0               +10.0     215
+func at SS                    0           0               +20.5     0
+shift at SS                   0           0               +22.6     0
+============================  ==========  ==============  ========  ===========
+
+``repair_timing -hold`` found 3,921 endpoints within its margin in func mode at FF and left 4 below 0 ps (RSZ-0064); two rounds of buffers at single endpoints (11, then 4) ended them.
+The counter of removed wires reads 0 in every session because the incremental global router had already removed the wires of the changed nets; the databases after the sessions hold 8,814 signal nets without wires, against 16 in the routed database.
+Setup at SS after the hold buffers: 18 endpoints below 0 ps, worst -63.1 ps, repaired to +0.2 ps by 14 resized cells and one pin swap.
+
+The setup session then ran the incremental detailed route itself. At 20% of its 0th iteration, with no violation found so far, the session held 43.8 GB, and the kernel killed it (exit 137):
+
+::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:10:17, memory = 43828.72 (MB).
+    make: *** [flow/eco.mk:24: .../stamps/eco.done] Error 137
+
+The router alone took 45.2 GB in the route stage, and the setup session also held the timing data, the extracted parasitics and the global router's state.
+Fix (9631b76): the setup session ends after the incremental global route and writes its database, and the detailed route runs in a session of its own (``flow/eco_route.tcl``), as the route stage does.
+The rest of the stage was then run by hand with the stage's commands of that commit, from the database of the last hold session, since ``flow/eco_hold.tcl`` and the constraints had not changed.
+The stage's sum was computed afresh from its inputs before its stamp was written, so a later make sees the stage as done only for these inputs.
