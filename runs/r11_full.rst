@@ -55,3 +55,16 @@ The router alone took 45.2 GB in the route stage, and the setup session also hel
 Fix (9631b76): the setup session ends after the incremental global route and writes its database, and the detailed route runs in a session of its own (``flow/eco_route.tcl``), as the route stage does.
 The rest of the stage was then run by hand with the stage's commands of that commit, from the database of the last hold session, since ``flow/eco_hold.tcl`` and the constraints had not changed.
 The stage's sum was computed afresh from its inputs before its stamp was written, so a later make sees the stage as done only for these inputs.
+
+The detailed route in its own session was killed the same way, 35 minutes in, at 20% of its 0th iteration with no violation found, when the process held 49.0 GB (kernel OOM report):
+
+::
+
+    elapsed time = 00:06:33, memory = 24707.70 (MB).
+    Completing 20% with 0 violations.
+    elapsed time = 00:12:00, memory = 41121.40 (MB).
+    Out of memory: Killed process 17008 (openroad.bin) total-vm:49911392kB, anon-rss:49000952kB
+
+So the router's memory on the patched database grows with the area it has covered, whatever else the session holds, and exceeds the route stage's peak of 45.2 GB, in which it routed every net from the guides.
+The session also wrote 524 warnings that a marker could not be costed, on M2 beside the west pins (``u_re_fifo_b.in_data_q[50]`` at x = 3.0 um among them); their link to the memory has not been examined.
+The route session was then started a third time with 32 GB of swap added to the machine, which is no part of the flow and no fix: it shows whether the session ends at all and what it needs.
