@@ -68,3 +68,29 @@ The detailed route in its own session was killed the same way, 35 minutes in, at
 So the router's memory on the patched database grows with the area it has covered, whatever else the session holds, and exceeds the route stage's peak of 45.2 GB, in which it routed every net from the guides.
 The session also wrote 524 warnings that a marker could not be costed, on M2 beside the west pins (``u_re_fifo_b.in_data_q[50]`` at x = 3.0 um among them); their link to the memory has not been examined.
 The route session was then started a third time with 32 GB of swap added to the machine, which is no part of the flow and no fix: it shows whether the session ends at all and what it needs.
+
+With swap, the third start showed the cause of the memory: the router found no violation in the first fifth of the die and then 1,745,474 in the next tenth, at 47.1 GB after 17 minutes:
+
+::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 0 violations.
+    Completing 30% with 1745474 violations.
+    elapsed time = 00:17:20, memory = 47054.00 (MB).
+
+The route stage's 0th iteration ended with 37,908 violations over the whole die, so the patched database holds a fault that the router meets in one band of the die, and the markers fill the memory.
+The run was stopped there. Where the violations lie and what makes them (new cells over existing wires, resized cells whose pins moved under their wires, or a fault of the patch itself) has not been found; the router writes its report only at the end of an iteration.
+The 576 warnings of uncosted markers in this start lie on M2 and M3 at scattered places (``net17489``, ``net13825`` and ``u_re_fifo_b.in_data_q[50]`` the most frequent).
+
+Hold on the global-routed database
+----------------------------------
+
+As a trial of repair before the detailed route, ``flow/eco_hold.tcl`` ran on r11's ``5_1_grt.odb`` with global-route parasitics (``ECO_PARASITICS=global_routing``), FF alone, func mode:
+
+::
+
+    [INFO FLW-0932] func at FF: 1638 hold endpoints below 0 and 2638 below 5 ps, worst -89.7 ps
+    [INFO RSZ-0046] Found 4065 endpoints with hold violations.
+
+against 1,450 endpoints and -86.4 ps with the extracted parasitics of the routed database.
+The session was stopped during its repair, at -65.0 ps with 2,645 cells resized or inserted, by the memory guard that keeps the machine for the router, so how far repair gets before routing is not known.
