@@ -93,4 +93,4 @@ As a trial of repair before the detailed route, ``flow/eco_hold.tcl`` ran on r11
     [INFO RSZ-0046] Found 4065 endpoints with hold violations.
 
 against 1,450 endpoints and -86.4 ps with the extracted parasitics of the routed database.
-The session was stopped during its repair, at -65.0 ps with 2,645 cells resized or inserted, by the memory guard that keeps the machine for the router, so how far repair gets before routing is not known.
+The session was stopped during its repair, at -65.0 ps after 2,645 hold buffers, by the memory guard that keeps the machine for the router, so how far repair gets before routing is not known.
