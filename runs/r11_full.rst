@@ -69,18 +69,20 @@ So the router's memory on the patched database grows with the area it has covere
 The session also wrote 524 warnings that a marker could not be costed, on M2 beside the west pins (``u_re_fifo_b.in_data_q[50]`` at x = 3.0 um among them); their link to the memory has not been examined.
 The route session was then started a third time with 32 GB of swap added to the machine, which is no part of the flow and no fix: it shows whether the session ends at all and what it needs.
 
-With swap, the third start showed the cause of the memory: the router found no violation in the first fifth of the die and then 1,745,474 in the next tenth, at 47.1 GB after 17 minutes:
+With swap, the third start showed the cause of the memory: 1,745,474 violations by the third tenth of the die, at 47.1 GB after 17 minutes, where the route stage's own 0th iteration counted 7,498:
 
 ::
 
-    Completing 10% with 0 violations.
-    Completing 20% with 0 violations.
-    Completing 30% with 1745474 violations.
+    ECO route                                         route stage
+    Completing 20% with 0 violations.                 Completing 20% with 0 violations.
+    Completing 30% with 1745474 violations.           Completing 30% with 7498 violations.
     elapsed time = 00:17:20, memory = 47054.00 (MB).
 
-The route stage's 0th iteration ended with 37,908 violations over the whole die, so the patched database holds a fault that the router meets in one band of the die, and the markers fill the memory.
-The run was stopped there. Where the violations lie and what makes them (new cells over existing wires, resized cells whose pins moved under their wires, or a fault of the patch itself) has not been found; the router writes its report only at the end of an iteration.
-The 576 warnings of uncosted markers in this start lie on M2 and M3 at scattered places (``net17489``, ``net13825`` and ``u_re_fifo_b.in_data_q[50]`` the most frequent).
+The router reports its count only as batches of its workers end, so the zeros say nothing about the first fifth of the die.
+The patched database thus meets about 230 times the route stage's violations, and the markers fill the memory.
+The run was stopped there. What makes the violations (new cells over existing wires, resized cells whose pins moved under their wires, guides of unchanged nets rewritten by the incremental global route, or a fault of the patch itself) has not been found; the router writes its report only at the end of an iteration.
+The ECO's routes also wrote 524 and 576 warnings of markers that could not be costed, on M2 and M3 at scattered places (``net17489``, ``net13825`` and ``u_re_fifo_b.in_data_q[50]`` the most frequent); the route stage wrote none.
+A comparison of the routed and the patched databases found the same 131,142 supply shapes and no cell outside the core cell types, fill aside.
 
 Hold on the global-routed database
 ----------------------------------
