@@ -83,6 +83,7 @@ The patched database thus meets about 230 times the route stage's violations, an
 The run was stopped there. What makes the violations (new cells over existing wires, resized cells whose pins moved under their wires, guides of unchanged nets rewritten by the incremental global route, or a fault of the patch itself) has not been found; the router writes its report only at the end of an iteration.
 The ECO's routes also wrote 524 and 576 warnings of markers that could not be costed, on M2 and M3 at scattered places (``net17489``, ``net13825`` and ``u_re_fifo_b.in_data_q[50]`` the most frequent); the route stage wrote none.
 A comparison of the routed and the patched databases found the same 131,142 supply shapes and no cell outside the core cell types, fill aside.
+Of every 50th signal net present in both (2,378 nets), 89 have other guides in the patched database; whether they are all among the nets that the ECO rewired was not checked.
 
 Hold on the global-routed database
 ----------------------------------
