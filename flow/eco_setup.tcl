@@ -102,6 +102,5 @@ set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 utl::info FLW 943 "$added cells added, [dict size $changed] nets changed, $destroyed wires removed"
 global_route -end_incremental
 
-# The detailed route runs in a session of its own: with the timing data of this session loaded
-# beside it, the router reached 43.8 GB of the machine's 47 in run r11 and was killed.
+# detailed route in a session of its own, as in the route stage
 write_db $::env(ECO_OUTPUT)

@@ -52,7 +52,7 @@ The setup session then ran the incremental detailed route itself. At 20% of its 
     make: *** [flow/eco.mk:24: .../stamps/eco.done] Error 137
 
 The router alone took 45.2 GB in the route stage, and the setup session also held the timing data, the extracted parasitics and the global router's state.
-Fix (9631b76): the setup session ends after the incremental global route and writes its database, and the detailed route runs in a session of its own (``flow/eco_route.tcl``), as the route stage does.
+Change (9631b76): the setup session ends after the incremental global route and writes its database, and the detailed route runs in a session of its own (``flow/eco_route.tcl``), as the route stage does. As the next start showed, this did not remove the cause.
 The rest of the stage was then run by hand with the stage's commands of that commit, from the database of the last hold session, since ``flow/eco_hold.tcl`` and the constraints had not changed.
 The stage's sum was computed afresh from its inputs before its stamp was written, so a later make sees the stage as done only for these inputs.
 
@@ -97,3 +97,5 @@ As a trial of repair before the detailed route, ``flow/eco_hold.tcl`` ran on r11
 
 against 1,450 endpoints and -86.4 ps with the extracted parasitics of the routed database.
 The session was stopped during its repair, at -65.0 ps after 2,645 hold buffers, by the memory guard that keeps the machine for the router, so how far repair gets before routing is not known.
+
+The routed database before the ECO stage is drawn in runs/route_r11.png (``scripts/layout_picture.py`` on a DEF written from ``5_3_fillcell.odb``).
