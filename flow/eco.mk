@@ -9,11 +9,11 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/kahala_demap/base
 # from the database of the one before: the repair sessions (ecofix), which write
 # 5_5_eco_setup.odb, the detailed route (ecoroute), which writes 5_5_eco.odb, and the threshold
 # voltage swaps on the routed wires with the checks of the result (eco).
-INPUTS_ecofix := $(STAMPS)/route.sum flow/eco_hold.tcl flow/eco_setup.tcl \
+INPUTS_ecofix := $(STAMPS)/route.sum flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_setup.tcl \
 	constraints/func.sdc \
 	constraints/shift.sdc
 INPUTS_ecoroute := $(STAMPS)/ecofix.sum flow/eco_route.tcl
-INPUTS_eco := $(STAMPS)/ecoroute.sum flow/eco.mk flow/eco_vt.tcl
+INPUTS_eco := $(STAMPS)/ecoroute.sum flow/eco.mk flow/eco_extract.tcl flow/eco_vt.tcl
 
 # The stage starts from the route stage's own database, of which 5_route.odb is a copy. It writes
 # 5_route.odb again, so that the final stage takes the patched design and a rerun of this stage
@@ -22,7 +22,11 @@ ECO_START := $(RESULTS)/5_3_fillcell.odb
 ECO_REPAIRED := $(RESULTS)/5_5_eco_setup.odb
 ECO_ROUTED := $(RESULTS)/5_5_eco.odb
 ECO_RESULT := $(RESULTS)/5_6_eco_vt_setup_shift.odb
+ECO_SPEF := $(RESULTS)/5_6_eco.spef
 ECO_RUN := export FLOW_HOME=$(FLOW_HOME) && source $(VARS) && NUM_CORES=$(CORES_eco)
+# parasitics of a database, extracted in a session that writes no database
+ECO_EXTRACT = $(ECO_RUN) ECO_INPUT=$(1) ECO_SPEF=$(2) $(OPENROAD) -no_splash -exit flow/eco_extract.tcl \
+	> $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
 .PHONY: eco
 eco: $(STAMPS)/eco.done
@@ -34,14 +38,20 @@ $(STAMPS)/ecofix.done: $(STAMPS)/ecofix.sum $(STAMPS)/route.done
 	for corner in $(ECO_CORNERS); do \
 		for mode in $(ECO_MODES); do \
 			output=$(RESULTS)/5_4_eco_$${mode}_$$corner.odb; \
+			spef=$(RESULTS)/5_4_eco_$${mode}_$$corner.spef; \
+			$(call ECO_EXTRACT,$$input,$$spef,$(ECO_LOGS)/5_4_eco_extract_$${mode}_$$corner.log); \
 			$(ECO_RUN) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output \
-				$(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 \
+				ECO_SPEF=$$spef $(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 \
 				| tee $(ECO_LOGS)/5_4_eco_hold_$${mode}_$$corner.log || exit 1; \
+			rm -f $$spef; \
 			input=$$output; \
 		done; \
 	done; \
-	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_REPAIRED) \
-		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log
+	spef=$(RESULTS)/5_5_eco_setup.spef; \
+	$(call ECO_EXTRACT,$$input,$$spef,$(ECO_LOGS)/5_5_eco_extract.log); \
+	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_REPAIRED) ECO_SPEF=$$spef \
+		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log; \
+	rm -f $$spef
 	cp $< $@
 
 # The route takes the route stage's thread count and nothing runs beside it (about 45 GB).
@@ -59,11 +69,14 @@ $(STAMPS)/ecoroute.done: $(STAMPS)/ecoroute.sum $(STAMPS)/ecofix.done
 $(STAMPS)/eco.sum: $(STAMPS)/ecoroute.sum
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/ecoroute.done
 	$(ORFS) vars > /dev/null
+	$(call ECO_EXTRACT,$(ECO_ROUTED),$(ECO_SPEF),$(ECO_LOGS)/5_6_eco_extract.log)
+	export ECO_SPEF=$(ECO_SPEF); \
 	for mode in $(ECO_MODES); do \
 		$(ECO_RUN) ECO_VT_STEP=slack ECO_CORNER=SS ECO_MODE=$$mode ECO_INPUT=$(ECO_ROUTED) \
 			ECO_VT_TABLE=$(RESULTS)/5_6_eco_vt_slack_$$mode.txt $(OPENROAD) -no_splash -exit flow/eco_vt.tcl 2>&1 \
 			| tee $(ECO_LOGS)/5_6_eco_vt_slack_$$mode.log || exit 1; \
 	done
+	export ECO_SPEF=$(ECO_SPEF); \
 	input=$(ECO_ROUTED); \
 	export ECO_VT_TABLES="$(foreach mode,$(ECO_MODES),$(RESULTS)/5_6_eco_vt_slack_$(mode).txt)"; \
 	for pass in hold:FF setup:SS; do \
@@ -76,6 +89,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/ecoroute.done
 			input=$$output; \
 		done; \
 	done
+	export ECO_SPEF=$(ECO_SPEF); \
 	status=0; checks=""; \
 	for corner in $(ECO_CORNERS); do \
 		for mode in $(ECO_MODES); do \

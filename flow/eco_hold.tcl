@@ -11,20 +11,11 @@ set block [ord::get_db_block]
 
 # parasitics
 # Nets that an earlier pass rewired have no wires until the ECO's detailed route, so every net is
-# estimated from placement first and the extracted parasitics then replace the routed ones. A
-# database before detailed routing is timed from its global routes.
+# estimated from placement first and the parasitics extracted from this pass's input (in a
+# session of its own, flow/eco_extract.tcl) then replace the routed ones.
 source $::env(SET_RC_TCL)
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_routing"} {
-    estimate_parasitics -global_routing
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(OBJECTS_DIR)/eco_hold_$::env(ECO_MODE)_$corner.spef
-    write_spef $spef
-    estimate_parasitics -placement
-    read_spef $spef
-    file delete $spef
-}
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
 
 # constraints
 set ::clock_tree_built 1

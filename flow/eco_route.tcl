@@ -5,25 +5,29 @@ read_db $::env(ECO_INPUT)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-# wires
-# The repair sessions leave the nets that they changed without wires and keep the others as
-# routed. On that database the router met 1,745,474 violations by three tenths of the die in run
-# r11, where the route stage's first pass had 7,498, and its markers filled the machine's memory.
-# Every signal wire is therefore removed and the whole design is routed again from its guides,
-# which global_route -end_incremental wrote for the changed nets and kept for the rest.
-set removed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-    }
-}
-utl::info FLW 947 "wires of $removed nets removed before detailed routing"
-
 # detailed routing
+# The repair sessions remove the wires of the nets that they changed and keep the others as
+# routed, so the router routes the changed nets and repairs around them. The kept wires must come
+# from a session that never extracted: extraction drops the router's patches, and run r11's route
+# on such a database met 1,745,474 violations in its first pass.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+# Such nets lose their wires too and the route is run again, twice at most.
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+    set stuck {}
+    foreach word [regexp -all -inline {[^\s(){}]+/[^\s(){}]+} $message] {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+            lappend stuck [[$iterm getNet] getName]
+        }
+    }
+    if {$attempt > 2 || [llength $stuck] == 0} {
+        utl::error FLW 945 "detailed routing of the ECO stopped: $message"
+    }
+    utl::warn FLW 946 "detailed routing stopped, wires of [join $stuck {, }] removed: $message"
+}
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas

@@ -9,14 +9,9 @@ set block [ord::get_db_block]
 # parasitics
 # The nets that hold repair changed have no wires yet, so every net is estimated from placement
 # first and the extracted parasitics then replace the routed ones.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_setup.spef
-write_spef $spef
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
-read_spef $spef
-file delete $spef
+read_spef $::env(ECO_SPEF)
 
 # constraints
 set ::clock_tree_built 1
@@ -28,7 +23,13 @@ proc report_setup {label} {
         worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
         total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 }
+proc report_electrical {label} {
+    utl::info FLW 948 "$label: [sta::max_slew_violation_count] slew,\
+        [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count]\
+        fanout violations"
+}
 report_setup "func at SS after hold repair"
+report_electrical "func at SS after hold repair"
 
 # cells and nets before repair
 set before [dict create]
@@ -50,8 +51,19 @@ if {[llength $hold_buffers]} {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 est::set_parasitics_src global_routing
+
+# slew and capacitance on the extracted wires
+# The flow's repair after global routing leaves none by its estimates, but the extracted wires of
+# the long test-enable and carrier-enable nets put 302 pins over the 320 ps limit at SS in run
+# r11, and 323 at FF, whose slews there came out up to 7% higher. The margin covers both corners
+# and the new wires of the route that follows.
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+report_electrical "func at SS after electrical repair"
+report_setup "func at SS after electrical repair"
+
 repair_timing -setup -skip_buffer_removal -verbose
 report_setup "func at SS after setup repair"
+report_electrical "func at SS after setup repair"
 
 # placement of new and resized cells
 set locked {}

@@ -18,14 +18,8 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
-# extract_parasitics fills the database's RC network only; the timer reads the parasitics from
-# the SPEF written from it, and without them would time every wire as ideal.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_vt_${step}_$::env(ECO_MODE)_$corner.spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+# A swap changes no wire, so every session reads the SPEF extracted once from the routed database.
+read_spef $::env(ECO_SPEF)
 
 # constraints, as in flow/eco_hold.tcl
 set ::clock_tree_built 1
