@@ -50,7 +50,7 @@ $(STAMPS)/ecofix.done: $(STAMPS)/ecofix.sum $(STAMPS)/route.done
 	spef=$(RESULTS)/5_5_eco_setup.spef; \
 	$(call ECO_EXTRACT,$$input,$$spef,$(ECO_LOGS)/5_5_eco_extract.log); \
 	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_REPAIRED) ECO_SPEF=$$spef \
-		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log; \
+		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log || exit 1; \
 	rm -f $$spef
 	cp $< $@
 

@@ -23,10 +23,11 @@ proc report_setup {label} {
         worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
         total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 }
+# Fanout has no limit in Liberty or the SDC, and its count stops the tool (signal 11 in
+# sta::CheckFanouts), so only slew and capacitance are counted.
 proc report_electrical {label} {
-    utl::info FLW 948 "$label: [sta::max_slew_violation_count] slew,\
-        [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count]\
-        fanout violations"
+    utl::info FLW 948 "$label: [sta::max_slew_violation_count] slew and\
+        [sta::max_capacitance_violation_count] capacitance violations"
 }
 report_setup "func at SS after hold repair"
 report_electrical "func at SS after hold repair"
