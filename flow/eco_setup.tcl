@@ -51,14 +51,19 @@ if {[llength $hold_buffers]} {
 }
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-est::set_parasitics_src global_routing
 
 # slew and capacitance on the extracted wires
 # The flow's repair after global routing leaves none by its estimates, but the extracted wires of
 # the long test-enable and carrier-enable nets put 302 pins over the 320 ps limit at SS in run
-# r11, and 323 at FF, whose slews there came out up to 7% higher. The margin covers both corners
-# and the new wires of the route that follows.
+# r11, and 323 at FF. Estimates read less than half of the extracted slew on those nets (198
+# against 439 ps at wire17681/A), so the nets that the repair rebuilds are estimated from
+# placement with the platform's signal wire resistance doubled and its capacitance a quarter
+# higher. Global-route trees of a routed database are incomplete (RSZ-0074), so they serve
+# neither repair here.
+est::set_parasitics_src placement
+set_wire_rc -signal -resistance [expr {2.0 * 3.23151e-02}] -capacitance [expr {1.25 * 1.73323e-01}]
 repair_design -slew_margin 15 -cap_margin 10 -verbose
+source $::env(SET_RC_TCL)
 report_electrical "func at SS after electrical repair"
 report_setup "func at SS after electrical repair"
 
