@@ -42,13 +42,6 @@ foreach net [$block getNets] {
     dict set pin_counts [$net getName] [$net getITermCount]
 }
 
-# repair
-# Hold buffers are kept as they are: removing or resizing one would reopen a hold miss at FF,
-# which this session does not see.
-set hold_buffers [get_cells -quiet hold*]
-if {[llength $hold_buffers]} {
-    set_dont_touch $hold_buffers
-}
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
@@ -67,6 +60,14 @@ source $::env(SET_RC_TCL)
 report_electrical "func at SS after electrical repair"
 report_setup "func at SS after electrical repair"
 
+# setup
+# Hold buffers are kept as they are: removing or resizing one would reopen a hold miss at FF,
+# which this session does not see. The electrical repair above may still buffer their nets,
+# since it stops on a load that it must not touch (RSZ-3006).
+set hold_buffers [get_cells -quiet hold*]
+if {[llength $hold_buffers]} {
+    set_dont_touch $hold_buffers
+}
 repair_timing -setup -skip_buffer_removal -verbose
 report_setup "func at SS after setup repair"
 report_electrical "func at SS after setup repair"
