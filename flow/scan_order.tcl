@@ -156,6 +156,30 @@ proc ::remove_unloaded {net} {
     }
 }
 
+# Nets of the test-mode tree, from the port through its buffers. Repair swaps the inputs of
+# output gates, so a gate's chain input is the one that test_mode does not drive (scan_out_gate_13
+# and 14 had test_mode on A at this stage in run r11, and the chain end went onto it).
+proc ::test_mode_nets {block} {
+    set nets [dict create]
+    set pending [list [[$block findBTerm test_mode] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+set order_test_mode [::test_mode_nets $order_block]
+
 # restitch
 set order_heads {}
 dict for {c chain} $order_chains {
@@ -179,7 +203,17 @@ dict for {c chain} $order_chains {
     if {$gate eq "NULL"} {
         utl::error FLW 952 "scan chain $c has no output gate scan_out_gate_$c"
     }
-    set gate_input [$gate findITerm A]
+    set gate_inputs {}
+    foreach pin {A B} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net eq "NULL" || ![dict exists $order_test_mode [$net getName]]} {
+            lappend gate_inputs [$gate findITerm $pin]
+        }
+    }
+    if {[llength $gate_inputs] != 1} {
+        utl::error FLW 958 "scan_out_gate_$c has [llength $gate_inputs] inputs off the test-mode tree"
+    }
+    set gate_input [lindex $gate_inputs 0]
     set old [$gate_input getNet]
     if {$old ne "NULL" && $old ne $previous} {
         dict set order_old_nets [$old getName] $old
