@@ -9,3 +9,5 @@ r07-release-stock-tree,2026-12-20,b2eccf1,clock tree repair (stopped),909,-223,-
 r08-full,2026-12-21,b0a7a58 to da2fa3c (RTL deea2a3),sign-off (FAIL),909,-124,-8744,-77 (FF),0,0,117832,18638,r08_full.rst
 r09-full,2026-12-21,6d1c172 to be11d70,ECO detailed route (stopped),909,+0.015 (global route),,-63.2 before ECO; +5.7 after (FF func),0,0,114667,29254,r09_full.rst
 r11-full,2026-12-21,6dd9647 to 0a4eced,sign-off (FAIL: LVS gds/wires and slew; see record),909,+0.6 (sign-off SS func),0,+5.2 (sign-off FF func),0,0 (route stage and ECO route),114430,29235,r11_full.rst
+r12-eco,2026-12-22,f05c298 to 001d7e0 (r11's route),ECO detailed route (stopped: DRT-1231),909,+0.2 (ECO session SS),0,+5.2 (ECO session FF func),,1218 (2nd pass),,,r12_eco.rst
+r12c-signoff,2026-12-22,001d7e0 (r11's ECO route and swaps),sign-off (electrical open; own clock and scan checks fail),909,pass (sign-off),0,pass (sign-off),0,0 (120 windows),122606,18936,r12_eco.rst
