@@ -115,7 +115,7 @@ The final DEF holds all 216,228 patch rectangles and no bare ``VIA12 VIA23`` sta
             fail pending/gds/wires: nothing fails under the pending row kahala_demap:drc:gds/wires: remove the row
             fail pending/rule/*: nothing fails under the pending row kahala_demap:drc:rule/*: remove the row
 
-LVS and DRC now fail only on their own stale pending rows, which were removed; every other check that printed passed (size, structure, bench, design, equivalence, crossings, coverage, RTL comparison, placement, gate-level simulation, mutants, parasitics, corners, power, grid).
+LVS and DRC now fail only on their own stale pending rows, which were removed; every other check that printed passed (size, structure, bench, design, equivalence, crossings, coverage, RTL comparison, placement, gate-level simulation, mutants, parasitics, corners, power, grid, macros, IR drop, exceptions, constrained, clocks, SDC). The routing check and the verdict line had not printed after 75 minutes, when this record was written.
 The own scripts, which had not run on r11's database, found three misses of r11's design:
 
 ::
