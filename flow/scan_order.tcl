@@ -159,26 +159,22 @@ proc ::remove_unloaded {net} {
 # Nets of the test-mode tree, from the port through its buffers. Repair swaps the inputs of
 # output gates, so a gate's chain input is the one that test_mode does not drive (scan_out_gate_13
 # and 14 had test_mode on A at this stage in run r11, and the chain end went onto it).
-proc ::test_mode_nets {block} {
-    set nets [dict create]
-    set pending [list [[$block findBTerm test_mode] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        if {[dict exists $nets [$net getName]]} {
-            continue
-        }
-        dict set nets [$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            }
+set order_test_mode [dict create]
+set order_pending [list [[$order_block findBTerm test_mode] getNet]]
+while {[llength $order_pending]} {
+    set net [lindex $order_pending end]
+    set order_pending [lrange $order_pending 0 end-1]
+    if {[dict exists $order_test_mode [$net getName]]} {
+        continue
+    }
+    dict set order_test_mode [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend order_pending [[$inst findITerm Y] getNet]
         }
     }
-    return $nets
 }
-set order_test_mode [::test_mode_nets $order_block]
 
 # restitch
 set order_heads {}
