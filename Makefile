@@ -26,7 +26,8 @@ INPUTS_floorplan := $(STAMPS)/synth.sum flow/floorplan.tcl flow/scan_swap.tcl fl
 INPUTS_globalplace := $(STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl
 INPUTS_place := $(STAMPS)/globalplace.sum flow/place_repair.tcl flow/supplies.tcl
 INPUTS_cts := $(STAMPS)/place.sum flow/cts_repair.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_order.tcl
-INPUTS_route := $(STAMPS)/cts.sum flow/global_route.tcl flow/grt_repair.tcl
+INPUTS_route := $(STAMPS)/cts.sum flow/global_route.tcl flow/grt_repair.tcl flow/eco_hold.tcl \
+	flow/eco_setup.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final := $(STAMPS)/route.sum flow/final_report.tcl
 
 STEPS_synth := do-yosys-canonicalize do-yosys do-1_synth
@@ -34,7 +35,6 @@ STEPS_floorplan := do-floorplan
 STEPS_globalplace := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 STEPS_place := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 STEPS_cts := do-cts
-STEPS_route := do-route
 STEPS_final := do-finish do-gds
 
 PREVIOUS_floorplan := synth
@@ -69,7 +69,18 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1).sum $(STAMPS)/$(PREVIOUS_$(1)).done
 	$$(ORFS) $$(if $$(CORES_$(1)),NUM_CORES=$$(CORES_$(1))) $$(STEPS_$(1))
 	cp $$< $$@
 endef
-$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call stage_rule,$(stage))))
+$(foreach stage,$(filter-out synth route,$(STAGES)),$(eval $(call stage_rule,$(stage))))
+
+# Hold is repaired on the global routes, one mode and corner a session as sign-off times it, so
+# that the one detailed route takes the hold buffers (flow/eco.mk). The flow's own repair after
+# global routing would load both corners at once.
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
+	$(ORFS) NUM_CORES=$(CORES_route) do-5_1_grt
+	$(ORFS) vars > /dev/null
+	$(call REPAIR_PASSES,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.odb,5_1_grt)
+	$(ORFS) NUM_CORES=$(CORES_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
 
 # own checks of a placed database, in the flow's environment, side by side
 CHECKED ?= $(RESULTS)/3_3_place_gp.odb

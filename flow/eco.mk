@@ -31,27 +31,33 @@ ECO_EXTRACT = $(ECO_RUN) ECO_INPUT=$(1) ECO_SPEF=$(2) $(OPENROAD) -no_splash -ex
 .PHONY: eco
 eco: $(STAMPS)/eco.done
 
+# Repair passes: hold at FF and then at SS in each mode, then setup, slew and capacitance at SS,
+# one session each. $(1) is the input database, $(2) the output, $(3) the prefix of the passes'
+# databases and logs. With $(4) set to spef, each pass times the wires extracted from its input;
+# without it, the global routes.
+define REPAIR_PASSES
+input=$(1); \
+for pass in $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),hold:$(mode):$(corner))) setup:func:SS; do \
+	IFS=: read step mode corner <<< "$$pass"; \
+	output=$(RESULTS)/$(3)_$${step}_$${mode}_$$corner.odb; \
+	spef=; \
+	if [ "$(4)" = spef ]; then \
+		spef=$(RESULTS)/$(3)_$${step}_$${mode}_$$corner.spef; \
+		$(call ECO_EXTRACT,$$input,$$spef,$(ECO_LOGS)/$(3)_extract_$${step}_$${mode}_$$corner.log); \
+	fi; \
+	$(ECO_RUN) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$$spef \
+		$(OPENROAD) -no_splash -exit flow/eco_$$step.tcl 2>&1 | tee $(ECO_LOGS)/$(3)_$${step}_$${mode}_$$corner.log \
+		|| exit 1; \
+	rm -f $$spef; \
+	input=$$output; \
+done; \
+cp $$input $(2)
+endef
+
 $(STAMPS)/ecofix.sum: $(STAMPS)/route.sum
 $(STAMPS)/ecofix.done: $(STAMPS)/ecofix.sum $(STAMPS)/route.done
 	$(ORFS) vars > /dev/null
-	input=$(ECO_START); \
-	for corner in $(ECO_CORNERS); do \
-		for mode in $(ECO_MODES); do \
-			output=$(RESULTS)/5_4_eco_$${mode}_$$corner.odb; \
-			spef=$(RESULTS)/5_4_eco_$${mode}_$$corner.spef; \
-			$(call ECO_EXTRACT,$$input,$$spef,$(ECO_LOGS)/5_4_eco_extract_$${mode}_$$corner.log); \
-			$(ECO_RUN) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output \
-				ECO_SPEF=$$spef $(OPENROAD) -no_splash -exit flow/eco_hold.tcl 2>&1 \
-				| tee $(ECO_LOGS)/5_4_eco_hold_$${mode}_$$corner.log || exit 1; \
-			rm -f $$spef; \
-			input=$$output; \
-		done; \
-	done; \
-	spef=$(RESULTS)/5_5_eco_setup.spef; \
-	$(call ECO_EXTRACT,$$input,$$spef,$(ECO_LOGS)/5_5_eco_extract.log); \
-	$(ECO_RUN) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_REPAIRED) ECO_SPEF=$$spef \
-		$(OPENROAD) -no_splash -exit flow/eco_setup.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_setup.log || exit 1; \
-	rm -f $$spef
+	$(call REPAIR_PASSES,$(ECO_START),$(ECO_REPAIRED),5_4_eco,spef)
 	cp $< $@
 
 # The route takes the route stage's thread count and nothing runs beside it (about 45 GB).

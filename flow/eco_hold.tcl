@@ -10,12 +10,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # parasitics
-# Nets that an earlier pass rewired have no wires until the ECO's detailed route, so every net is
-# estimated from placement first and the parasitics extracted from this pass's input (in a
-# session of its own, flow/eco_extract.tcl) then replace the routed ones.
+# On a routed database, nets that an earlier pass rewired have no wires until the ECO's detailed
+# route, so every net is estimated from placement first and the parasitics extracted from this
+# pass's input (in a session of its own, flow/eco_extract.tcl) then replace the routed ones.
+# Before detailed routing, without a SPEF, the global routes are timed.
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
 
 # constraints
 set ::clock_tree_built 1

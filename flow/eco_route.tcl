@@ -11,6 +11,21 @@ set block [ord::get_db_block]
 # unchanged nets' wires kept, run r12's route stopped twice in its third pass on pins of untouched
 # nets without an access point (DRT-1231), each time after an hour; from the guides alone, run
 # r11's ECO route was clean after 152 minutes.
+set open_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr open_nets
+    }
+}
+utl::info FLW 949 "$open_nets nets without wires"
+# nothing to route: the repair changed no net
+if {$open_nets == 0} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
 set removed 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

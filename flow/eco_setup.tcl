@@ -6,12 +6,14 @@ set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# parasitics
-# The nets that hold repair changed have no wires yet, so every net is estimated from placement
-# first and the extracted parasitics then replace the routed ones.
+# parasitics, as in flow/eco_hold.tcl
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
 
 # constraints
 set ::clock_tree_built 1

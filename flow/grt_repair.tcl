@@ -1,7 +1,7 @@
 # design repair on the global route
 # The flow's own repair after global routing also repairs hold with both corners loaded, where the
 # carrier clocks take the slow latency up to their gates at the fast corner too. Slew, capacitance,
-# fanout and setup are repaired here, and hold on the routed database at the fast corner alone.
+# fanout and setup are repaired here, and hold after the stage, in a session for each corner.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
