@@ -5,25 +5,73 @@ read_db $::env(ECO_INPUT)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-# wires
-# Every signal wire is removed and the whole design is routed again from its guides, which
-# global_route -end_incremental wrote for the changed nets and kept for the rest. With the
-# unchanged nets' wires kept, run r12's route stopped twice in its third pass on pins of untouched
-# nets without an access point (DRT-1231), each time after an hour; from the guides alone, run
-# r11's ECO route was clean after 152 minutes.
-set removed 0
+# nets without wires
+set open_nets 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr open_nets
     }
 }
-utl::info FLW 947 "wires of $removed nets removed before detailed routing"
+utl::info FLW 949 "$open_nets nets without wires"
+
+# nothing to route
+if {$open_nets == 0} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
+
+# A small ECO keeps the routed wires of unchanged nets and routes the rest around them. Above the
+# limit every signal wire is removed and the design is routed again from its guides, since with
+# about 10,000 changed nets run r12's route still stopped in its third pass, an hour in, and from
+# the guides alone run r11's ECO route was clean after 152 minutes.
+set incremental_limit 2000
+if {$open_nets > $incremental_limit} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    utl::info FLW 947 "wires of $removed nets removed before detailed routing"
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+# Those nets lose their wires too and the route runs again, three times at most.
+proc open_nets_of {block pins} {
+    set names {}
+    foreach pin $pins {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm $pin]
+        }
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+            lappend names [[$iterm getNet] getName]
+        }
+    }
+    return $names
+}
 
 # detailed routing
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+set messages $::env(REPORTS_DIR)/5_5_eco_route_messages.log
+for {set attempt 1} {[catch {tee -file $messages [list detailed_route {*}$route_args]} message]} \
+    {incr attempt} {
+    set file [open $messages]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set pins [lmap {line pin} $pins {set pin}]
+    set stuck [open_nets_of $block $pins]
+    if {$attempt > 3 || [llength $stuck] == 0} {
+        utl::error FLW 945 "detailed routing of the ECO stopped: $message"
+    }
+    utl::warn FLW 946 "detailed routing stopped, wires of [join $stuck {, }] removed: $message"
+}
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas

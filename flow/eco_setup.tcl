@@ -6,12 +6,15 @@ set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# parasitics
-# The nets that hold repair changed have no wires yet, so every net is estimated from placement
-# first and the extracted parasitics then replace the routed ones.
+# parasitics, as in flow/eco_hold.tcl
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
+set extracted [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""}]
+if {$extracted} {
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
 
 # constraints
 set ::clock_tree_built 1
@@ -45,18 +48,22 @@ foreach net [$block getNets] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# slew and capacitance on the extracted wires
+# slew and capacitance
 # The flow's repair after global routing leaves none by its estimates, but the extracted wires of
 # the long test-enable and carrier-enable nets put 302 pins over the 320 ps limit at SS in run
 # r11, and 323 at FF. Estimates read less than half of the extracted slew on those nets (198
-# against 439 ps at wire17681/A), so the nets that the repair rebuilds are estimated from
-# placement with the platform's signal wire resistance doubled and its capacitance a quarter
-# higher. Global-route trees of a routed database are incomplete (RSZ-0074), so they serve
-# neither repair here.
-est::set_parasitics_src placement
-set_wire_rc -signal -resistance [expr {2.0 * 3.23151e-02}] -capacitance [expr {1.25 * 1.73323e-01}]
-repair_design -slew_margin 15 -cap_margin 10 -verbose
-source $::env(SET_RC_TCL)
+# against 439 ps at wire17681/A), so on a routed database the nets that the repair rebuilds are
+# estimated from placement with the platform's signal wire resistance doubled and its capacitance
+# a quarter higher. Global-route trees of a routed database are incomplete (RSZ-0074), so they
+# serve neither repair there. Before detailed routing the global routes are used as they are.
+if {$extracted} {
+    est::set_parasitics_src placement
+    set_wire_rc -signal -resistance [expr {2.0 * 3.23151e-02}] -capacitance [expr {1.25 * 1.73323e-01}]
+    repair_design -slew_margin 15 -cap_margin 10 -verbose
+    source $::env(SET_RC_TCL)
+} else {
+    repair_design -verbose
+}
 report_electrical "func at SS after electrical repair"
 report_setup "func at SS after electrical repair"
 
