@@ -178,6 +178,69 @@ set pin_box [$clock_port getBBox]
 $input_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 3]}]
 $input_buffer setPlacementStatus PLACED
 
+# south strip
+# The bottom row of banks has its clock and data pins on the south side, so their gates and
+# many carrier B registers sit in the strip between the banks and the die edge. The trees reach
+# that strip only across the banks, from buffers on the banks' north edge about 90 um away,
+# which cost a long-wire buffer and up to 50 ps over the other leaves in run r11. The strip
+# gets a tree of its own from the clock pin beside it, whose delay line is sized once both
+# trees exist (CLOCK_BALANCE_TCL).
+set core_box [$::block getCoreArea]
+set core_middle [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set edge_gap [ord::microns_to_dbu 5]
+set strip_top ""
+foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < [$core_box yMin] + $edge_gap || [$box yMax] > $core_middle} {
+        continue
+    }
+    if {$strip_top eq ""} {
+        set strip_top [$box yMin]
+        set strip_left [$box xMin]
+        set strip_right [$box xMax]
+    } else {
+        set strip_top [expr {min($strip_top, [$box yMin])}]
+        set strip_left [expr {min($strip_left, [$box xMin])}]
+        set strip_right [expr {max($strip_right, [$box xMax])}]
+    }
+}
+if {$strip_top eq ""} {
+    utl::error FLW 915 "no macro row above the south edge"
+}
+set halo [ord::microns_to_dbu 3]
+set strip_top [expr {$strip_top + $halo}]
+set strip_left [expr {$strip_left - $halo}]
+set strip_right [expr {$strip_right + $halo}]
+
+set south_net [odb::dbNet_create $::block clk_core_south]
+$south_net setSigType CLOCK
+set south_loads 0
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $strip_top && $x > $strip_left && $x < $strip_right} {
+        $iterm disconnect
+        $iterm connect $south_net
+        incr south_loads
+    }
+}
+if {$south_loads == 0} {
+    utl::error FLW 916 "no clock load in the south strip"
+}
+set south_driver [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clk_core_south_input]
+[$south_driver findITerm A] connect $port_net
+[$south_driver findITerm Y] connect $south_net
+$south_driver setLocation [expr {[$pin_box xMin] + [ord::microns_to_dbu 6]}] [expr {[$pin_box yMax] + [ord::microns_to_dbu 3]}]
+$south_driver setPlacementStatus PLACED
+utl::info FLW 917 "$south_loads clock loads below [format %.1f [expr {[ord::dbu_to_microns $strip_top]}]] um moved to clk_core_south"
+
 # The enables and test enable of the copies were one pin each until now.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
@@ -186,5 +249,6 @@ repair_design
 global_connect
 detailed_placement
 
-# The tree builder would otherwise move the input buffer to the root of its tree.
+# The tree builder would otherwise move the input buffers to the roots of their trees.
 $input_buffer setPlacementStatus FIRM
+$south_driver setPlacementStatus FIRM

@@ -53,7 +53,7 @@ export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
 # The tree is built on the clock nets that the pre-tree hook leaves, down to the clock pins of
 # the gates, each of which drives its registers directly (run r06).
-export CTS_ARGS = -clk_nets {clk_core_root apb_pclk} -sink_clustering_enable -sink_clustering_size 16 \
+export CTS_ARGS = -clk_nets {clk_core_root clk_core_south apb_pclk} -sink_clustering_enable -sink_clustering_size 16 \
 	-sink_clustering_max_diameter 30 -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
 	-repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
 	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
