@@ -288,6 +288,8 @@ A group holds at most 24 register clock pins (16 for a carrier gate), a gate's c
 The carrier clocks are defined on every copy of their gate, so each carrier is still one clock behind one logical gate, entered in the carrier's region.
 A BUFx24 beside the pin drives the root net, because the port's driver could not drive the 150 um to the centre of the registers.
 The tree builder then builds the tree from that root down to the clock pins of the gates and the free registers, with no subtree below any gate, so that a gated register sits one gate below the tree where a free register sits one buffer below it.
+The bottom bank row has its pins on the south side, so its gates and many carrier B registers are placed in the strip between those banks and the die edge. The loads in that strip take a second root net, ``clk_core_south``, driven from beside the pin, since the main tree could reach them only across the banks (run r11: a long-wire buffer, up to 50 ps over the other leaves, and carB skew of 95 ps).
+The builder builds both trees, and a line of delay buffers ahead of the strip's driver brings its registers to the main tree's mean arrival in each domain.
 Carrier registers behind a storage gate sit one gate deeper still.
 After the tree, ``flow/clock_balance.tcl`` puts delay buffers ahead of the registers of each leaf net that is clocked before 315 ps, which lifts the free registers to the gated ones.
 Tree nets between tree cells are routed on M5 to M7.
