@@ -26,8 +26,9 @@ INPUTS_floorplan := $(STAMPS)/synth.sum flow/floorplan.tcl flow/scan_swap.tcl fl
 INPUTS_globalplace := $(STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl
 INPUTS_place := $(STAMPS)/globalplace.sum flow/place_repair.tcl flow/supplies.tcl
 INPUTS_cts := $(STAMPS)/place.sum flow/cts_repair.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_order.tcl
-INPUTS_route := $(STAMPS)/cts.sum flow/global_route.tcl flow/grt_repair.tcl flow/eco_hold.tcl \
+INPUTS_grt := $(STAMPS)/cts.sum flow/global_route.tcl flow/grt_repair.tcl flow/eco_hold.tcl \
 	flow/eco_setup.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_route := $(STAMPS)/grt.sum
 INPUTS_final := $(STAMPS)/route.sum flow/final_report.tcl
 
 STEPS_synth := do-yosys-canonicalize do-yosys do-1_synth
@@ -41,12 +42,13 @@ PREVIOUS_floorplan := synth
 PREVIOUS_globalplace := floorplan
 PREVIOUS_place := globalplace
 PREVIOUS_cts := place
-PREVIOUS_route := cts
+PREVIOUS_grt := cts
+PREVIOUS_route := grt
 PREVIOUS_final := route
 
-STAGES := synth floorplan globalplace place cts route final
+STAGES := synth floorplan globalplace place cts grt route final
 
-.PHONY: all synth floorplan globalplace place cts route final signoff views ci-flow check-placed early clean-flow FORCE
+.PHONY: all synth floorplan globalplace place cts grt route final signoff views ci-flow check-placed early clean-flow FORCE
 all: place
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(STAMPS)/$(stage).done))
@@ -69,17 +71,25 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1).sum $(STAMPS)/$(PREVIOUS_$(1)).done
 	$$(ORFS) $$(if $$(CORES_$(1)),NUM_CORES=$$(CORES_$(1))) $$(STEPS_$(1))
 	cp $$< $$@
 endef
-$(foreach stage,$(filter-out synth route,$(STAGES)),$(eval $(call stage_rule,$(stage))))
+$(foreach stage,$(filter-out synth grt route,$(STAGES)),$(eval $(call stage_rule,$(stage))))
 
 # Hold is repaired on the global routes, one mode and corner a session as sign-off times it, so
 # that the one detailed route takes the hold buffers (flow/eco.mk). The flow's own repair after
-# global routing would load both corners at once.
-$(STAMPS)/route.sum: $(STAMPS)/cts.sum
-$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
+# global routing would load both corners at once. Global routing with its repairs and detailed
+# routing are stages of their own, so that a stopped detailed route restarts from the repaired
+# global routes.
+$(STAMPS)/grt.sum: $(STAMPS)/cts.sum
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) NUM_CORES=$(CORES_route) do-5_1_grt
 	$(ORFS) vars > /dev/null
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_unrepaired.odb
 	$(call REPAIR_PASSES,$(RESULTS)/5_1_grt_unrepaired.odb,$(RESULTS)/5_1_grt.odb,5_1_grt)
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_repaired.odb
+	cp $< $@
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.sum
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
+	cp $(RESULTS)/5_1_grt_repaired.odb $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(CORES_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 

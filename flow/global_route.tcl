@@ -4,11 +4,7 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 
 # layer capacity
-# With the platform's 0.25 on every layer, run r11's global route used M3 at 47% and M6 and M7
-# at under 5%, and its detailed route met 37,908 violations in the first pass, nearly all on M2
-# and M3 (end-of-line keep-out, shorts, spacing), which took 155 minutes at 40 GB. The lower
-# layers, which also carry pin access and the M2 rails, are derated further so that long
-# wires go up.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
+# The platform's adjustment stands. A derating of M2 to 0.5, M3 to 0.4 and M4 to M7 to 0.2
+# (run r13) moved demand from M2 and M3 to M4 and M5, but its detailed route counted 25,053
+# violations at 30% of the first pass and held 43 GB there, where run r11 with the platform's
+# figures counted 7,498 at 31 GB and ended with none.
