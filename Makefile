@@ -121,9 +121,11 @@ early: $(STAMPS)/place.done
 # The sign-off command over every check, then the own scripts for what it does not measure
 # (flow/own_checks.mk). Every one runs; the target fails if any of them fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv for the record check.
+# SIGNOFF_JOBS sets how many of its checks run side by side (each check keeps its own thread count).
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: $(STAMPS)/final.done
-	status=0; signoff run signoff/kahala_demap.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	status=0; signoff run signoff/kahala_demap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k -f flow/own_checks.mk own-checks RESULTS=$(RESULTS) \
 		OWN_CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
