@@ -11,3 +11,5 @@ r09-full,2026-12-21,6d1c172 to be11d70,ECO detailed route (stopped),909,+0.015 (
 r11-full,2026-12-21,6dd9647 to 0a4eced,sign-off (FAIL: LVS gds/wires and slew; see record),909,+0.6 (sign-off SS func),0,+5.2 (sign-off FF func),0,0 (route stage and ECO route),114430,29235,r11_full.rst
 r12-eco,2026-12-22,f05c298 to 001d7e0 (r11's route),ECO detailed route (stopped: DRT-1231),909,+0.2 (ECO session SS),0,+5.2 (ECO session FF func),,1218 (2nd pass),,,r12_eco.rst
 r12c-signoff,2026-12-22,001d7e0 (r11's ECO route and swaps),sign-off (electrical open; own clock and scan checks fail),909,pass (sign-off),0,pass (sign-off),0,0 (120 windows),122606,18936,r12_eco.rst
+r12d-eco-setup,2026-12-22,8e46fb7 (r12c's routed database),ECO setup session (trial; its ECO route stopped),909,+0.6 (ECO session SS),,,,,,,r13_route.rst
+r13-full,2026-12-22,8796b4d,detailed route (stopped at 30% of the first pass),909,,,+10.0 (global route FF func),0,25053 at 30% of pass 0,,,r13_route.rst
