@@ -13,3 +13,4 @@ r12-eco,2026-12-22,f05c298 to 001d7e0 (r11's route),ECO detailed route (stopped:
 r12c-signoff,2026-12-22,001d7e0 (r11's ECO route and swaps),sign-off (electrical open; own clock and scan checks fail),909,pass (sign-off),0,pass (sign-off),0,0 (120 windows),122606,18936,r12_eco.rst
 r12d-eco-setup,2026-12-22,8e46fb7 (r12c's routed database),ECO setup session (trial; its ECO route stopped),909,+0.6 (ECO session SS),,,,,,,r13_route.rst
 r13-full,2026-12-22,8796b4d,detailed route (stopped at 30% of the first pass),909,,,+10.0 (global route FF func),0,25053 at 30% of pass 0,,,r13_route.rst
+r14-full,2026-12-22,5df2235 to 4f5f765,sign-off (OPEN: slew 19 pins at SS; every other check passes),909,+0.18 (sign-off SS func),0,+9.1 (sign-off FF func),0,0 in sign-off DRC (router: 2788 markers after the ECO route),123622,18811,r14_full.rst
