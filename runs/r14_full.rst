@@ -96,3 +96,4 @@ Every other check passed: size, placement, structure, bench, design, equivalence
 Figures that ``--record`` wrote to runs/signoff.csv: setup slack at SS in func mode +0.18 ps, hold at FF in func mode +9.1 ps (the smallest hold slack of any mode and corner), power 54.27 mW, IR drop 8.2 mV (1.17%), die 58,874.9 um2 (goal at most 58,875), 123,622 placed cells, wire 1,011,766 um.
 
 The 19 slew pins are the test-enable (SE) pins of clock gate copies (worst ``_198849__copy18/SE`` and ``_198831__copy24/SE``), where r11 had 301: the ECO's setup session repaired 383 on the extracted wires and left none in its own timing, which rebuilds the nets with placement estimates at twice the wire resistance; after the ECO route the sign-off's extraction reads 19 of them at 348 to 366 ps. Why those nets came out slower than their estimate has not been traced.
+The final layout picture is runs/route_r14_final.png (``scripts/layout_picture.py`` on the final DEF).
