@@ -84,12 +84,10 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) vars > /dev/null
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_unrepaired.odb
 	$(call REPAIR_PASSES,$(RESULTS)/5_1_grt_unrepaired.odb,$(RESULTS)/5_1_grt.odb,5_1_grt)
-	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_repaired.odb
 	cp $< $@
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
-	cp $(RESULTS)/5_1_grt_repaired.odb $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(CORES_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 

@@ -9,15 +9,6 @@ set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# The setup session marks the hold buffers untouchable (flow/eco_setup.tcl), and the database
-# keeps the mark. On the routed database of run r14 the hold repair then stopped on RSZ-3009:
-# it must buffer the port net scan_in[11], whose one load is such a buffer. The mark is cleared
-# here and the next setup session sets it again. Before the first setup session no cell has it.
-set hold_buffers [get_cells -quiet hold*]
-if {[llength $hold_buffers]} {
-    unset_dont_touch $hold_buffers
-}
-
 # parasitics
 # On a routed database, nets that an earlier pass rewired have no wires until the ECO's detailed
 # route, so every net is estimated from placement first and the parasitics extracted from this

@@ -76,6 +76,12 @@ if {[llength $hold_buffers]} {
     set_dont_touch $hold_buffers
 }
 repair_timing -setup -skip_buffer_removal -verbose
+# The mark is this repair's alone. Left on the database, it stopped the next hold repair on
+# RSZ-3009 in run r14: a port net (scan_in[11]) whose one load was such a buffer could not be
+# buffered.
+if {[llength $hold_buffers]} {
+    unset_dont_touch $hold_buffers
+}
 report_setup "func at SS after setup repair"
 report_electrical "func at SS after setup repair"
 

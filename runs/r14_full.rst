@@ -97,3 +97,10 @@ Figures that ``--record`` wrote to runs/signoff.csv: setup slack at SS in func m
 
 The 19 slew pins are the test-enable (SE) pins of clock gate copies (worst ``_198849__copy18/SE`` and ``_198831__copy24/SE``), where r11 had 301: the ECO's setup session repaired 383 on the extracted wires and left none in its own timing, which rebuilds the nets with placement estimates at twice the wire resistance; after the ECO route the sign-off's extraction reads 19 of them at 348 to 366 ps. Why those nets came out slower than their estimate has not been traced.
 The final layout picture is runs/route_r14_final.png (``scripts/layout_picture.py`` on the final DEF).
+
+After the run: the fix moved to its cause
+-----------------------------------------
+
+The mark that stopped the first hold session is set by the setup session for its own repair, and the database kept it. The commit after the run has the setup session clear it after its repair, and the hold sessions no longer clear it.
+A trial of the changed setup session on run r14's database ``5_4_eco_hold_shift_SS.odb``, with parasitics extracted from it, gave the run's own figures (383 slew pins to none; setup -89.7 ps to +0.1 ps; 198 cells added, 337 nets changed) and wrote a database in which none of the 5,566 hold buffers is untouchable.
+The change acts from the global-route stage on: the threshold-voltage swaps may now take hold buffers, which they skipped in r14, so r14's figures are not yet shown for it.
