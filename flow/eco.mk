@@ -69,7 +69,8 @@ $(STAMPS)/ecoroute.done: $(STAMPS)/ecoroute.sum $(STAMPS)/ecofix.done
 	cp $< $@
 
 # Swaps of threshold voltage on the routed wires, which the detailed route from the guides moved:
-# the registers' setup slack at SS in both modes, hold at FF in both modes, then setup at SS, each
+# the registers' setup slack at SS in both modes, the drivers of nets over the slew limit at FF and
+# then at SS (slew does not depend on the mode), hold at FF in both modes, then setup at SS, each
 # mode and corner alone in a session, and then the checks of hold at both corners and of setup at
 # SS, side by side.
 $(STAMPS)/eco.sum: $(STAMPS)/ecoroute.sum
@@ -85,6 +86,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/ecoroute.done
 	export ECO_SPEF=$(ECO_SPEF); \
 	input=$(ECO_ROUTED); \
 	export ECO_VT_TABLES="$(foreach mode,$(ECO_MODES),$(RESULTS)/5_6_eco_vt_slack_$(mode).txt)"; \
+	for corner in $(ECO_CORNERS); do \
+		output=$(RESULTS)/5_6_eco_vt_slew_$$corner.odb; \
+		$(ECO_RUN) ECO_VT_STEP=slew ECO_CORNER=$$corner ECO_MODE=func ECO_INPUT=$$input \
+			ECO_OUTPUT=$$output $(OPENROAD) -no_splash -exit flow/eco_vt.tcl 2>&1 \
+			| tee $(ECO_LOGS)/5_6_eco_vt_slew_$$corner.log || exit 1; \
+		input=$$output; \
+	done; \
 	for pass in hold:FF setup:SS; do \
 		for mode in $(ECO_MODES); do \
 			step=$${pass%:*}; corner=$${pass#*:}; \

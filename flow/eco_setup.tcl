@@ -56,10 +56,13 @@ global_route -start_incremental
 # estimated from placement with the platform's signal wire resistance doubled and its capacitance
 # a quarter higher. Global-route trees of a routed database are incomplete (RSZ-0074), so they
 # serve neither repair there. Before detailed routing the global routes are used as they are.
+# With a slew margin of 15% the ECO route of run r14 still left 19 test-enable pins at 348 ps (SS)
+# and 366 ps (FF), up to 14% over the limit, so the margin is 30%; the threshold-voltage step on
+# the routed wires (flow/eco_vt.tcl) takes what is left.
 if {$extracted} {
     est::set_parasitics_src placement
     set_wire_rc -signal -resistance [expr {2.0 * 3.23151e-02}] -capacitance [expr {1.25 * 1.73323e-01}]
-    repair_design -slew_margin 15 -cap_margin 10 -verbose
+    repair_design -slew_margin 30 -cap_margin 10 -verbose
     source $::env(SET_RC_TCL)
 } else {
     repair_design -verbose

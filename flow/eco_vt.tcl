@@ -4,6 +4,8 @@
 #   ECO_VT_STEP=hold  (FF): cells on paths below the hold margin move one step slower (SL to L to R)
 #   ECO_VT_STEP=setup (SS): cells on paths below 0 ps of setup move one step faster (R to L to SL)
 #   ECO_VT_STEP=slack (SS): writes the setup slack at each register's output to ECO_VT_TABLE
+#   ECO_VT_STEP=slew  (FF, SS): the drivers of nets with a pin over its slew limit on the routed
+#                     wires move one step faster (R to L to SL)
 #   ECO_VT_STEP=check: hold at the corner, and setup at SS, must be met; nothing is written
 # A hold session reads the slack tables of both modes (ECO_VT_TABLES), so that a launching
 # register moves to its slower twin only with setup room measured at the slow corner.
@@ -101,6 +103,9 @@ if {$step eq "hold"} {
 }
 
 if {$step eq "check"} {
+    # slew is judged by the sign-off; the count is printed here for the run's record
+    utl::info FLW 962 "$::env(ECO_MODE) at $corner: [sta::max_slew_violation_count] slew and\
+        [sta::max_capacitance_violation_count] capacitance violations"
     set failed 0
     if {[llength [short_ends min 0]] > 0} {
         report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
@@ -168,6 +173,78 @@ foreach inst [$block getInsts] {
 
 set swapped 0
 set tried [dict create]
+
+# slew
+# The ECO's electrical repair rebuilds nets on estimates, and the route that follows can still
+# leave a few pins over the limit: run r14 left 19 test-enable pins of clock gate copies at 348 ps
+# (SS) and 366 ps (FF) against 320. A faster twin of the net's driver lowers its output slew with
+# the wires as routed. Each round reads the violators again, since one swap serves every pin of
+# its net.
+proc slew_violators {} {
+    set report [file join $::env(REPORTS_DIR) "5_6_eco_vt_slew_$::corner.rpt"]
+    report_check_types -max_slew -violators -max_count 100000 -no_line_splits > $report
+    set file [open $report]
+    set pins {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            utl::error FLW 958 "unparsed line in $report: $line"
+        }
+    }
+    close $file
+    return $pins
+}
+if {$step eq "slew"} {
+    set next [dict create R L L SL]
+    for {set round 1} {$round <= 2} {incr round} {
+        set pins [slew_violators]
+        set round_swaps 0
+        foreach pin $pins {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+            if {[llength $net] == 0} {
+                utl::warn FLW 959 "no net found for the slew pin $pin"
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set sta_inst [get_cells -of_objects $driver]
+                set inst [sta::sta_to_db_inst $sta_inst]
+                set name [$inst getName]
+                if {[dict exists $tried $name] || ![swappable $inst 0]} {
+                    continue
+                }
+                lassign [vt_of [[$inst getMaster] getName]] stem vt
+                if {![dict exists $next $vt]} {
+                    continue
+                }
+                set to [dict get $next $vt]
+                if {$to eq "SL" && ($slvt + 1) > $slvt_cap * $cells} {
+                    continue
+                }
+                replace_cell $sta_inst $stem$to
+                utl::info FLW 954 "$name: $stem$vt to $stem$to (slew at $pin)"
+                dict set tried $name 1
+                if {$to eq "SL"} {
+                    incr slvt
+                }
+                incr swapped
+                incr round_swaps
+            }
+        }
+        utl::info FLW 960 "slew round $round: [llength $pins] pins over their limit,\
+            $round_swaps drivers swapped"
+        if {$round_swaps == 0} {
+            break
+        }
+    }
+    set left [llength [slew_violators]]
+    utl::info FLW 961 "$left pins over their slew limit at $corner after $swapped swaps"
+    report_state "after $swapped swaps"
+    utl::info FLW 953 "SLVT share [format %.2f [expr {100.0 * $slvt / $cells}]]% of $cells cells"
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
+
 for {set round 1} {$round <= 6} {incr round} {
     if {$step eq "hold"} {
         set ends [short_ends min $hold_margin]
