@@ -23,21 +23,19 @@ if {$open_nets == 0} {
     exit
 }
 
-# A small ECO keeps the routed wires of unchanged nets and routes the rest around them. Above the
-# limit every signal wire is removed and the design is routed again from its guides, since with
-# about 10,000 changed nets run r12's route still stopped in its third pass, an hour in, and from
-# the guides alone run r11's ECO route was clean after 152 minutes.
-set incremental_limit 2000
-if {$open_nets > $incremental_limit} {
-    set removed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
+# Every signal wire is removed and the design is routed again from its guides, the ECO's nets
+# with the rest. Keeping the unchanged nets' wires served neither a large nor a small ECO: with
+# about 10,000 changed nets run r12's route still stopped in its third pass, an hour in, and with
+# 1,073 run r14's stopped twice on pins without an access point (DRT-1231) and ended its third
+# start with 2,788 router markers, where the full route from the guides ended clean in 51 minutes.
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
     }
-    utl::info FLW 947 "wires of $removed nets removed before detailed routing"
 }
+utl::info FLW 947 "wires of $removed nets removed before detailed routing"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
 # Those nets lose their wires too and the route runs again, three times at most.
