@@ -201,7 +201,8 @@ if {$step eq "slew"} {
         set pins [slew_violators]
         set round_swaps 0
         foreach pin $pins {
-            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+            # brackets in a name are literal, not a pattern
+            set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
             if {[llength $net] == 0} {
                 utl::warn FLW 959 "no net found for the slew pin $pin"
                 continue
