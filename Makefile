@@ -94,7 +94,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 # own checks of a placed database, in the flow's environment, side by side
 CHECKED ?= $(RESULTS)/3_3_place_gp.odb
 VARS := $(FLOW_WORK)/objects/asap7/kahala_demap/base/vars.sh
-CHECK := source $(VARS) && DATABASE=$(CHECKED) OUTLINE_REPORT=$(REPORTS)/2_outline.rpt
+CHECK := export FLOW_HOME=$(FLOW_HOME) && source $(VARS) && DATABASE=$(CHECKED) OUTLINE_REPORT=$(REPORTS)/2_outline.rpt
 PLACED_CHECKS := floorplan flow_sdc func_sdc shift_sdc
 PLACED_JOBS ?= 4
 SCRIPT_floorplan := scripts/check_floorplan.tcl
