@@ -2,16 +2,16 @@ name,figure,value
 kahala_demap,bench_cycles,27471
 kahala_demap,bench_demap_rate_a,1
 kahala_demap,bench_demap_rate_b,1
-kahala_demap,cell_area_um2,18810.9
+kahala_demap,cell_area_um2,18895.7
 kahala_demap,core_area_um2,56755.3
 kahala_demap,die_area_um2,58874.9
 kahala_demap,excepted_endpoints,776
 kahala_demap,exceptions,11
-kahala_demap,hold_slack_ns,0.009114
+kahala_demap,hold_slack_ns,0.006625
 kahala_demap,max_delays_ns,0.909
 kahala_demap,period_ns,0.909
-kahala_demap,power_mw,54.2701
-kahala_demap,setup_slack_ns,0.000176
+kahala_demap,power_mw,54.3128
+kahala_demap,setup_slack_ns,0.000948
 kahala_demap,synth_cells,114420
 kahala_demap,timed_endpoints,114841
-kahala_demap,wire_length_um,1.01177e+06
+kahala_demap,wire_length_um,1.01225e+06
