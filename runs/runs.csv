@@ -14,3 +14,4 @@ r12c-signoff,2026-12-22,001d7e0 (r11's ECO route and swaps),sign-off (electrical
 r12d-eco-setup,2026-12-22,8e46fb7 (r12c's routed database),ECO setup session (trial; its ECO route stopped),909,+0.6 (ECO session SS),,,,,,,r13_route.rst
 r13-full,2026-12-22,8796b4d,detailed route (stopped at 30% of the first pass),909,,,+10.0 (global route FF func),0,25053 at 30% of pass 0,,,r13_route.rst
 r14-full,2026-12-22,5df2235 to 4f5f765,sign-off (OPEN: slew 19 pins at SS; every other check passes),909,+0.18 (sign-off SS func),0,+9.1 (sign-off FF func),0,0 in sign-off DRC (router: 2788 markers after the ECO route),123622,18811,r14_full.rst
+r15-full,2026-12-22,c8515e4 (ECO scripts of 277c38d),sign-off (SIGNOFF PASS in the release run; the first run failed only on the left-over slew pending row),909,+0.95 (sign-off SS func),0,+6.6 (sign-off FF func),0,0 (sign-off DRC; router 0 after the ECO route from the guides),124183,18896,r15_full.rst
