@@ -1,10 +1,11 @@
 kahala-demap integration
 ========================
 
-``kahala_demap`` is integrated as a hardened partition of the modem.
+``kahala_demap`` is integrated as a hardened partition of the modem, from the database of run r15.
 The top places it from its abstract, times it from its Liberty views, balances its own clock tree to the block's insertion delays and joins the block's supply pins on M9.
 ``make views`` writes the views from the routed database, and ``make check-views`` holds the timing views to flat timing of the block's netlist and parasitics.
-Every figure below was measured on the database of run r08 unless a line says otherwise.
+Every figure below was measured on the database of run r15 unless a line says otherwise.
+Sign-off passed on that database, with setup at SS +0.95 ps and hold at FF +6.6 ps, and no pin over its slew or capacitance limit at any corner.
 Figures that rest on the typical-only Liberty of the ``fakeram_256x128`` macros are marked as estimates.
 
 Views
@@ -29,13 +30,14 @@ File                               Contents
 =================================  ===============================================================
 
 The netlists leave out taps, fill and decap cells.
-The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, which obstructs M1 to M9 over the whole outline, so the top routes around the block and reaches its signal pins at the edges.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, which obstructs M1 to M9 over the outline up to y = 295.416 um, so the top routes around the block and reaches its signal pins at the edges.
+A strip of 0.774 um along the north edge is left out of the obstructions (see Known limits).
 
 The parasitics are extracted from the final database with the kit's RC rules, in a session for each corner.
 ASAP7 has one set of rules, so the three files agree but for their header.
 
 Each timing view is written by ``write_timing_model`` in a session with its own corner's libraries alone, from the block's SDC of its mode with two changes that are made by script: the clock ports have no driving cell and the outputs no load.
-``write_timing_model`` counts a clock port's driving cell into every arc and the outputs' load into every clock-to-output arc, and on this block the 10 fF load alone added 29 ps to the clock-to-output arcs at SS.
+``write_timing_model`` counts a clock port's driving cell into every arc and the outputs' load into every clock-to-output arc, and in run r08 the 10 fF load alone added 29 ps to the clock-to-output arcs at SS.
 The data inputs are characterized at the transition that the SDC's driving cell (``BUFx2_ASAP7_75t_R``) gives into each pin's own load, without the driver's delay, which the top counts itself.
 The views carry no derate.
 In the sequential libraries the views are written with, the clock gates' CLK to GCLK fall arc has its ``when`` condition removed, because OpenSTA passes no clock edge through a gate whose ENA or SE is held at 1, and in shift mode ``test_mode`` holds SE.
@@ -56,22 +58,22 @@ pclk        ``apb_pclk``    10 ns     asynchronous to core
 scan        ``clk_core``    10 ns     replaces core in shift mode
 ==========  ==============  ========  ===============================================
 
-Insertion delay from the clock ports at SS, without derates, with the extracted parasitics of run r08 (``scripts/report_clocks.tcl``, which drives each clock port with ``BUFx2_ASAP7_75t_R`` as the SDC does):
+Insertion delay from the clock ports at SS, without derates, with the extracted parasitics of run r15 (``scripts/report_clocks.tcl``, which drives each clock port with ``BUFx2_ASAP7_75t_R`` as the SDC does):
 
 =======  =========  =======  =======  =======  =======
 Domain   Registers  Min      Mean     Max      Skew
 =======  =========  =======  =======  =======  =======
-core     8,119      286.6    302.8    324.0    37.4
-carA     6,184      286.0    315.9    338.3    52.3
-carB     6,184      290.2    323.3    352.9    62.7
-pclk     204        173.0    175.4    178.5    5.4
-macros   10         291.9    324.4    342.5    50.5
+core     8,131      285.1    303.3    322.6    37.4
+carA     6,196      283.4    317.2    340.2    56.8
+carB     6,196      287.0    315.8    347.4    60.4
+pclk     204        145.8    148.9    150.6    4.9
+macros   10         304.7    329.3    341.7    37.0
 =======  =========  =======  =======  =======  =======
 
 Times are in ps.
-The macro clock pins range from 291.9 ps (``u_weight_ctrl.u_weight_b``) to 342.5 ps (``u_bank_ctrl.u_bank_6``), each listed in ``reports/clock_insertion.csv``, and are estimates, since the last stage drives the macros' typical-only pin load.
-No core-carrier crossing pair differs by more than 58.3 ps of the 80 ps allowed.
-The timing views give the insertion from an ideal edge at the pin as their clock tree path: ``clk_core`` 253 to 327 ps in functional mode and 253 to 337 ps in shift mode at SS, 183 to 252 ps at FF, and ``apb_pclk`` 108 to 118 ps at SS.
+The macro clock pins range from 304.7 ps (``u_weight_ctrl.u_weight_b``) to 341.7 ps (``u_bank_ctrl.u_bank_2``), each listed in ``reports/clock_insertion.csv``, and are estimates, since the last stage drives the macros' typical-only pin load.
+No core-carrier crossing pair differs by more than 51.3 ps of the 80 ps allowed.
+The timing views give the insertion from an ideal edge at the pin as their clock tree path, which for the rising edge runs from 252 to 326 ps at ``clk_core`` in functional mode and from 251 to 332 ps in shift mode at SS, from 178 to 237 ps at FF, and from 129 to 138 ps at ``apb_pclk`` at SS.
 
 The port budgets count from the mean clock arrival at the block's registers.
 Sign-off measured that arrival with the constraints as they stand (``BUFx2_ASAP7_75t_R`` at the clock port, 5% derates, mean of early and late) at:
@@ -79,13 +81,13 @@ Sign-off measured that arrival with the constraints as they stand (``BUFx2_ASAP7
 =======  =======  =======  =======
 Clock    SS       TT       FF
 =======  =======  =======  =======
-core     294 ps   238 ps   209 ps
-pclk     172 ps   129 ps   108 ps
+core     294 ps   236 ps   207 ps
+pclk     146 ps   115 ps   99 ps
 =======  =======  =======  =======
 
 The top clocks its registers on the core-side ports at the mean core arrival, that is, its own delay to the block's ``clk_core`` pin plus the block's insertion, and its registers on the APB port at the mean pclk arrival.
 The views start from an ideal edge at the clock pin, so the top adds the real arrival at ``clk_core`` and ``apb_pclk`` itself.
-The ``apb_pclk`` pin has a long net to the root of its tree (19 fF), so its insertion depends more on the top's driver than that of ``clk_core``, whose root buffer stands at the pin (2.6 fF).
+The top's clock drivers see 2.7 fF at ``clk_core`` and 2.1 fF at ``apb_pclk``, as the SS views give the pins' capacitance.
 
 Resets
 ------
@@ -127,28 +129,28 @@ Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` times the top in tests/cases/views/ twice at SS and at FF in both modes: once with the block as its view, and once flat, with the block's netlist and its SPEF, the outside pins stitched onto the block's port nodes.
-The top holds a launching register and a ``BUFx2_ASAP7_75t_R`` at every input and a capturing register at every output, clocked at the block's mean arrival as flat timing measures it from an ideal edge at the pin (in functional mode core 287 ps at SS and 208 ps at FF, pclk 115 ps and 89 ps), with the budgets above set as the registers' clock-to-output and setup times.
+The top holds a launching register and a ``BUFx2_ASAP7_75t_R`` at every input and a capturing register at every output, clocked at the block's mean arrival as flat timing measures it from an ideal edge at the pin (in functional mode core 287.6 ps at SS and 206.1 ps at FF, pclk 136.5 ps and 95.2 ps), with the budgets above set as the registers' clock-to-output and setup times.
 Both sides are timed without derates, since the views carry none.
 
 Setup and hold are compared at every port, at an input as referred to the output of the outside driver, and at an output for hold against flat timing with the late clock-to-output, which is the one arc that the view carries.
 The tolerance is 3 ps for the slew of the driver, plus a fifth of the wire delay of the port's net inside the block.
 The view starts such a net from an ideal edge at the pin, while flat timing counts part of the net's delay into the outside driver, about a sixth of it on this block.
 
-=============  ======  ===============================  ================  ======
-Mode, corner   Checks  Worst input, view less flat      Worst output      Result
-=============  ======  ===============================  ================  ======
-func, SS       1,056   11.0 ps (``apb_pwdata[20]``)     0.6 ps            pass
-func, FF       1,056   14.6 ps (``apb_pwdata[20]``)     1.0 ps            pass
-shift, SS      1,114   11.0 ps (``apb_pwdata[20]``)     0.6 ps            pass
-shift, FF      1,114   14.6 ps (``apb_pwdata[20]``)     1.0 ps            pass
-=============  ======  ===============================  ================  ======
+=============  ======  =========================================  ================  ======
+Mode, corner   Checks  Worst input, view less flat                Worst output      Result
+=============  ======  =========================================  ================  ======
+func, SS       1,056   +6.0 ps, setup (``apb_pwdata[0]``)         0.4 ps            pass
+func, FF       1,056   -8.9 ps, hold (``apb_pwdata[0]``)          0.5 ps            pass
+shift, SS      1,114   +6.0 ps, setup (``apb_pwdata[0]``)         0.4 ps            pass
+shift, FF      1,114   -8.9 ps, hold (``apb_pwdata[0]``)          0.5 ps            pass
+=============  ======  =========================================  ================  ======
 
-The inputs with long nets into the block differ the most: the APB inputs (24 to 32 fF, up to 69 ps of wire), ``scan_in[14]`` (5.8 ps at SS) and ``re_b_data[17]`` (4.1 ps at FF).
-The other inputs agree within 0.7 ps.
-In functional mode the chains 0 and 2 to 12 begin on a carB register, and their ``scan_in`` has no check in the functional view, because a view holds arcs only to clocks defined on its ports.
+The APB inputs differ the most, because their nets run furthest into the block (at most 24 fF and 42 ps of wire, both at ``apb_pwdata[0]`` at SS), so their tolerance reaches 11.4 ps.
+The other inputs agree within 1.1 ps.
+In functional mode the chains 1 and 3 to 13 begin on a carB register, and their ``scan_in`` has no check in the functional view, because a view holds arcs only to clocks defined on its ports.
 The shift view times them.
 
-The check rejects views written the wrong way (functional mode, FF, run r08):
+The check rejects views written the wrong way (functional mode, FF, run r15):
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +158,18 @@ The check rejects views written the wrong way (functional mode, FF, run r08):
    * - View
      - Checks out of tolerance
    * - From the constraints as they stand (driving cell on the clock ports, 10 fF on the outputs)
-     - 1,055 of 1,056: clock-to-output 20 to 22 ps late at the core ports and 46 ps at APB, inputs 6 to 35 ps off
+     - 1,048 of 1,056: clock-to-output 19.2 to 26.5 ps late at the core ports and 17.7 to 19.7 ps at APB, inputs 4.7 to 14.4 ps off
    * - With the slow and the fast corner in one session
-     - 364 of 1,056: the clock-to-output arcs take the slow corner's arrival, 141 to 198 ps late
+     - 525 of 1,056: the clock-to-output arcs take the slow corner's arrival, 118.2 to 210.8 ps late, and 161 input setup checks are 3.1 to 4.5 ps off
+
+A pin moved off its edge is rejected too: with ``re_a_data[0]`` moved to the east edge, ``scripts/report_pins.tcl`` finds it at 0.500 of that edge and fails.
 
 The slack that the top reads through a view differs from flat timing by more than the view's own error, for two reasons that a Liberty view cannot express:
 
-- Hold at every output reads better through the view, because its clock-to-output arc is the late arrival: by up to 25.4 ps at SS and 16.7 ps at FF in functional mode, and 34.5 ps and 21.2 ps at ``scan_out`` in shift mode.
-- The outside driver sees an input pin as one lumped capacitance, so at the APB inputs the view reads setup 35.8 ps worse and hold 37.3 ps better than flat at SS (21.0 ps and 20.0 ps at FF), at ``scan_in[14]`` 16.5 ps and 16.9 ps, and at ``re_b_data`` up to 14.8 ps and 17.0 ps. At the other inputs the two agree within 4 ps.
+- Hold at every output reads better through the view, because its clock-to-output arc is the late arrival: by up to 26.5 ps at SS and 17.9 ps at FF in functional mode, and 36.5 ps and 22.3 ps at ``scan_out`` in shift mode.
+- The outside driver sees an input pin as one lumped capacitance, so at the APB inputs the view reads setup 18.4 ps worse and hold 21.7 ps better than flat at SS (14.7 ps and 14.5 ps at FF). At SS the same holds at ``scan_in[0]`` by 5.8 ps and 7.8 ps, at ``re_b_valid`` by 5.9 ps and 6.1 ps and at ``scan_in[2]`` by 4.4 ps and 5.9 ps. At the other inputs the two agree within 2.5 ps.
 
-Hold at the block's outputs and at its APB, scan and ``re_b_data`` inputs is therefore timed flat at the top, or given these figures as margin.
+Hold at the block's outputs and at its APB inputs, ``scan_in[0]``, ``scan_in[2]`` and ``re_b_valid`` is therefore timed flat at the top, or given these figures as margin.
 
 Outline and pins
 ----------------
@@ -206,17 +210,17 @@ M8       0.960 um    21.6 um     horizontal straps
 M9       1.600 um    21.6 um     vertical straps, the supply pins
 =======  ==========  ==========  ==========================================
 
-The figures below are sign-off's figures of run r08 (``signoff`` power and ir, typical corner, 0.7 V), and they are estimates, because the macros count with their typical-only Liberty and the 2.0 mW that sign-off adds to each of the ten.
+The figures below are sign-off's figures of run r15 (``signoff`` power and ir, typical corner, 0.7 V), and they are estimates, because the macros count with their typical-only Liberty and the 2.0 mW that sign-off adds to each of the ten.
 
 =============================================  ==================================
-Figure                                         Sign-off, run r08
+Figure                                         Sign-off, run r15
 =============================================  ==================================
-Power on the bench workload (25.0 us)          54.4 mW
+Power on the bench workload (25.0 us)          54.3 mW
 of which macros                                22.8 mW, 20.0 mW of it added
-of which clock network                         18.8 mW
-Current on each rail (54.4 mW at 0.7 V)        77.7 mA
-Worst drop on VDD                              6.95 mV (0.99%) at (193.6, 152.0) um
-Worst drop on VSS                              8.59 mV (1.23%) at (194.0, 162.5) um
+of which clock network                         18.2 mW
+Current on each rail (54.3 mW at 0.7 V)        77.6 mA
+Worst drop on VDD                              6.56 mV (0.94%) at (195.2, 160.1) um
+Worst drop on VSS                              8.13 mV (1.16%) at (195.8, 171.2) um
 Limit                                          3% on each rail
 =============================================  ==================================
 
@@ -227,28 +231,28 @@ Scan
 ----
 
 The block has full scan in 16 chains, stitched by location after placement, each ending in an AND gate with ``test_mode`` ahead of its ``scan_out``.
-``scripts/sim_scan_chains.py`` traces them through the final netlist of run r08, and ``scripts/write_scan_table.tcl`` adds each chain's clock in shift mode:
+``scripts/sim_scan_chains.py`` traces them through the final netlist of run r15, and ``scripts/write_scan_table.tcl`` adds each chain's clock in shift mode:
 
 =========  ==========  ==============  ========  ==========
 Chain      Registers   Ports           Clock     Inverting
 =========  ==========  ==============  ========  ==========
-0          1,365       0               scan      yes
-1 to 4     1,366       1 to 4          scan      no
-5          1,365       5               scan      yes
-6 to 9     1,366       6 to 9          scan      no
-10         1,365       10              scan      yes
-11 to 14   1,366       11 to 14        scan      no
+0 to 3     1,368       0 to 3          scan      no
+4          1,369       4               scan      yes
+5 to 8     1,368       5 to 8          scan      no
+9          1,369       9               scan      yes
+10 to 13   1,368       10 to 13        scan      no
+14         1,369       14              scan      yes
 15         204         15              pclk      no
 =========  ==========  ==============  ========  ==========
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The scan flops (``SDFHx*``) have only QN, so chains 0, 5 and 10, with an odd number of registers, deliver their data inverted.
+The scan flops (``SDFHx*``) have only QN, so chains 4, 9 and 14, with an odd number of registers, deliver their data inverted.
 Chains 0 to 14 hold the core and carrier registers and shift on ``clk_core``, and chain 15 holds the pclk registers and shifts on ``apb_pclk``, so no chain mixes clocks and none needs a lock-up latch.
 
 Shift procedure:
 
 1. Hold ``test_mode`` at 1 for the whole test. It opens every clock gate, so the carrier registers shift on ``clk_core``, and it lets each chain's last register through to ``scan_out``.
-2. Set ``scan_en`` to 1 and give 1,366 edges on ``clk_core`` and 204 on ``apb_pclk`` to load or unload every chain.
+2. Set ``scan_en`` to 1 and give 1,369 edges on ``clk_core`` and 204 on ``apb_pclk`` to load or unload every chain.
 3. Set ``scan_en`` to 0 for capture.
 
 The shift constraints time ``clk_core`` as the scan clock at 10 ns and give every core-side port 30% of that period.
@@ -257,10 +261,10 @@ In functional mode ``test_mode`` and ``scan_en`` must be held at 0, as the funct
 Known limits
 ------------
 
-- The block is not signed off. Sign-off of run r08 failed on setup at SS (-124 ps at the carrier gate enables, inside the block), on hold at every corner (worst -77 ps at FF, from ``scan_in[4]``) and on slew (670 pins at SS), as the README records. The views are those of this database.
+- Sign-off's DRC ran its deck on 120 of the die's 600 windows, and its LVS traced metal and vias to the cells' pins without extracting devices, because ASAP7 has no LVS deck. Both took the macros as their LEF pins. Fanout was not checked, since neither Liberty nor the SDC limits it.
 - The views carry no derate. The top's cell derate scales their clock-to-output arcs but not their setup and hold values, so the block's own on-chip variation is missing from the input checks.
 - The views hold no arc to a clock generated inside the block (carA, carB).
-- The SRAMs have a typical view only. The insertion at the macro clock pins and the power and drop figures are estimates. No data path from an input or to an output ends or starts at a macro pin, so the timing views do not rest on the macros' view.
+- The SRAMs have a typical view only. The insertion at the macro clock pins and the power and drop figures are estimates, and so is sign-off's worst hold path (+6.6 ps at FF), which ends at a data pin of ``u_bank_ctrl.u_bank_0``. No data path from an input or to an output ends or starts at a macro pin, so the timing views do not rest on the macros' view.
 - The drop figures assume ideal sources on the block's M9 pins.
-- The abstract obstructs M1 to M9 over the whole outline, so no top-level net crosses the block.
+- The abstract obstructs M1 to M9 from the south edge up to y = 295.416 um, the top of the highest pin, so no top-level net crosses the block. The strip of 0.774 um above it, along the north edge, has no obstruction, and the top's router may use it unless the top blocks it.
 - Reset pulses shorter than those of the bench are not tested.
