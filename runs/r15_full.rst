@@ -1,9 +1,11 @@
 r15: one clean build from synthesis to sign-off, with the slew fixed in the ECO
 ===============================================================================
 
-Run r15 built a clean clone of commit c8515e4 into an empty build folder, one ``make`` stage after the other, and took the ECO scripts of commits 8837115, ded9e7a and 277c38d before its ECO stage began (the clone was pulled while synthesis to detailed routing ran, and those commits change only the ECO's own scripts, whose sums the ECO steps hash).
+Run r15 built a clean clone of commit c8515e4 into an empty build folder, one ``make`` stage after the other.
+The clone was pulled to commits 8837115, ded9e7a and 277c38d, which change only the ECO's scripts, during synthesis, floorplan and placement, so every stage from the global route on ran with them.
 It then ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14``, and, once the pending list was emptied (commits d523862 and c07641b), ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14`` on the same database.
 No stage was skipped or stamped by hand.
+With the clone pulled to commit 11c8ac8, the sums of every stage's inputs equal the ones that the stages were built from, so ``make signoff`` of that commit rebuilds nothing in this build folder. That ``make signoff SIGNOFF_JOBS=14`` went straight to the sign-off, which read SIGNOFF PASS with 28 checks passed (record 18 of 18) in 32 minutes, and the own scripts passed.
 
 Against run r14 it changes three things in the ECO stage:
 
