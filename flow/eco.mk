@@ -21,7 +21,10 @@ INPUTS_eco := $(STAMPS)/ecoroute.sum flow/eco.mk flow/eco_extract.tcl flow/eco_v
 ECO_START := $(RESULTS)/5_3_fillcell.odb
 ECO_REPAIRED := $(RESULTS)/5_5_eco_setup.odb
 ECO_ROUTED := $(RESULTS)/5_5_eco.odb
-ECO_RESULT := $(RESULTS)/5_6_eco_vt_setup_shift.odb
+ECO_RESULT := $(RESULTS)/5_6_eco_vt_setup_shift_SS.odb
+# the swap sessions in order, as step:mode:corner
+ECO_VT_PASSES := $(foreach corner,$(ECO_CORNERS),slew:func:$(corner)) $(foreach mode,$(ECO_MODES),hold:$(mode):FF) \
+	$(foreach mode,$(ECO_MODES),setup:$(mode):SS)
 ECO_SPEF := $(RESULTS)/5_6_eco.spef
 ECO_RUN := export FLOW_HOME=$(FLOW_HOME) && source $(VARS) && NUM_CORES=$(CORES_eco)
 # parasitics of a database, extracted in a session that writes no database
@@ -86,22 +89,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/ecoroute.done
 	export ECO_SPEF=$(ECO_SPEF); \
 	input=$(ECO_ROUTED); \
 	export ECO_VT_TABLES="$(foreach mode,$(ECO_MODES),$(RESULTS)/5_6_eco_vt_slack_$(mode).txt)"; \
-	for corner in $(ECO_CORNERS); do \
-		output=$(RESULTS)/5_6_eco_vt_slew_$$corner.odb; \
-		$(ECO_RUN) ECO_VT_STEP=slew ECO_CORNER=$$corner ECO_MODE=func ECO_INPUT=$$input \
+	for pass in $(ECO_VT_PASSES); do \
+		IFS=: read step mode corner <<< "$$pass"; \
+		output=$(RESULTS)/5_6_eco_vt_$${step}_$${mode}_$$corner.odb; \
+		$(ECO_RUN) ECO_VT_STEP=$$step ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$$input \
 			ECO_OUTPUT=$$output $(OPENROAD) -no_splash -exit flow/eco_vt.tcl 2>&1 \
-			| tee $(ECO_LOGS)/5_6_eco_vt_slew_$$corner.log || exit 1; \
+			| tee $(ECO_LOGS)/5_6_eco_vt_$${step}_$${mode}_$$corner.log || exit 1; \
 		input=$$output; \
-	done; \
-	for pass in hold:FF setup:SS; do \
-		for mode in $(ECO_MODES); do \
-			step=$${pass%:*}; corner=$${pass#*:}; \
-			output=$(RESULTS)/5_6_eco_vt_$${step}_$$mode.odb; \
-			$(ECO_RUN) ECO_VT_STEP=$$step ECO_CORNER=$$corner ECO_MODE=$$mode ECO_INPUT=$$input \
-				ECO_OUTPUT=$$output $(OPENROAD) -no_splash -exit flow/eco_vt.tcl 2>&1 \
-				| tee $(ECO_LOGS)/5_6_eco_vt_$${step}_$$mode.log || exit 1; \
-			input=$$output; \
-		done; \
 	done
 	export ECO_SPEF=$(ECO_SPEF); \
 	status=0; checks=""; \

@@ -157,6 +157,27 @@ proc swappable {inst launch} {
 proc pin_slack {pin min_max} {
     return [get_property $pin [expr {$min_max eq "min" ? "slack_min" : "slack_max"}]]
 }
+# one step along next, within the SLVT cap; 0 where no step is left
+proc swap_vt {sta_inst inst next note} {
+    lassign [vt_of [[$inst getMaster] getName]] stem vt
+    if {![dict exists $next $vt]} {
+        return 0
+    }
+    set to [dict get $next $vt]
+    if {$to eq "SL" && ($::slvt + 1) > $::slvt_cap * $::cells} {
+        return 0
+    }
+    replace_cell $sta_inst $stem$to
+    utl::info FLW 954 "[$inst getName]: $stem$vt to $stem$to$note"
+    dict set ::tried [$inst getName] 1
+    if {$to eq "SL"} {
+        incr ::slvt
+    } elseif {$vt eq "SL"} {
+        incr ::slvt -1
+    }
+    incr ::swapped
+    return 1
+}
 
 set slvt 0
 set cells 0
@@ -178,8 +199,7 @@ set tried [dict create]
 # The ECO's electrical repair rebuilds nets on estimates, and the route that follows can still
 # leave a few pins over the limit: run r14 left 19 test-enable pins of clock gate copies at 348 ps
 # (SS) and 366 ps (FF) against 320. A faster twin of the net's driver lowers its output slew with
-# the wires as routed. Each round reads the violators again, since one swap serves every pin of
-# its net.
+# the wires as routed, and one swap serves every pin of its net.
 proc slew_violators {} {
     set report [file join $::env(REPORTS_DIR) "5_6_eco_vt_slew_$::corner.rpt"]
     report_check_types -max_slew -violators -max_count 100000 -no_line_splits > $report
@@ -196,10 +216,10 @@ proc slew_violators {} {
     return $pins
 }
 if {$step eq "slew"} {
-    set next [dict create R L L SL]
-    for {set round 1} {$round <= 2} {incr round} {
+    # a swapped cell's own input can push the net ahead of it over, so the violators are read again
+    for {set round 1} {$round <= 3} {incr round} {
+        set before $swapped
         set pins [slew_violators]
-        set round_swaps 0
         foreach pin $pins {
             # brackets in a name are literal, not a pattern
             set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
@@ -210,118 +230,80 @@ if {$step eq "slew"} {
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 set sta_inst [get_cells -of_objects $driver]
                 set inst [sta::sta_to_db_inst $sta_inst]
-                set name [$inst getName]
-                if {[dict exists $tried $name] || ![swappable $inst 0]} {
-                    continue
+                if {![dict exists $tried [$inst getName]] && [swappable $inst 0]} {
+                    swap_vt $sta_inst $inst [dict create R L L SL] " (slew at $pin)"
                 }
-                lassign [vt_of [[$inst getMaster] getName]] stem vt
-                if {![dict exists $next $vt]} {
-                    continue
-                }
-                set to [dict get $next $vt]
-                if {$to eq "SL" && ($slvt + 1) > $slvt_cap * $cells} {
-                    continue
-                }
-                replace_cell $sta_inst $stem$to
-                utl::info FLW 954 "$name: $stem$vt to $stem$to (slew at $pin)"
-                dict set tried $name 1
-                if {$to eq "SL"} {
-                    incr slvt
-                }
-                incr swapped
-                incr round_swaps
             }
         }
-        utl::info FLW 960 "slew round $round: [llength $pins] pins over their limit,\
-            $round_swaps drivers swapped"
-        if {$round_swaps == 0} {
+        utl::info FLW 960 "slew round $round: [llength $pins] pins over their limit at $corner,\
+            [expr {$swapped - $before}] drivers swapped"
+        if {$swapped == $before} {
             break
         }
     }
-    set left [llength [slew_violators]]
-    utl::info FLW 961 "$left pins over their slew limit at $corner after $swapped swaps"
-    report_state "after $swapped swaps"
-    utl::info FLW 953 "SLVT share [format %.2f [expr {100.0 * $slvt / $cells}]]% of $cells cells"
-    write_db $::env(ECO_OUTPUT)
-    exit
-}
-
-for {set round 1} {$round <= 6} {incr round} {
-    if {$step eq "hold"} {
-        set ends [short_ends min $hold_margin]
-        set next [dict create SL L L R]
-    } else {
-        set ends [short_ends max 0]
-        set next [dict create R L L SL]
-    }
-    if {[llength $ends] == 0} {
-        break
-    }
-    # The path's pins run from the endpoint back to the launching register and through the clock
-    # network; the endpoint is left out, and the cell nearest the endpoint comes first. The pins
-    # are collected before the first swap, since a swap updates the timing under the paths.
-    set paths {}
-    foreach end $ends {
-        lappend paths [lrange [[$end path] pins] 1 end]
-    }
-    set round_swaps 0
-    foreach path_pins $paths {
-        foreach pin $path_pins {
-            # The walk ends at the launching register or input port; the clock network behind
-            # them is never touched.
-            if {[catch {get_cells -of_objects $pin} sta_inst] || [llength $sta_inst] == 0} {
-                break
-            }
-            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
-                set inst [sta::sta_to_db_inst $sta_inst]
-                set name [$inst getName]
-                set launch [is_register $inst]
-                if {$launch && $step ne "hold"} {
+    utl::info FLW 961 "[llength [slew_violators]] pins over their slew limit at $corner after $swapped swaps"
+} else {
+    for {set round 1} {$round <= 6} {incr round} {
+        if {$step eq "hold"} {
+            set ends [short_ends min $hold_margin]
+            set next [dict create SL L L R]
+        } else {
+            set ends [short_ends max 0]
+            set next [dict create R L L SL]
+        }
+        if {[llength $ends] == 0} {
+            break
+        }
+        # The path's pins run from the endpoint back to the launching register and through the
+        # clock network; the endpoint is left out, and the cell nearest the endpoint comes first.
+        # The pins are collected before the first swap, since a swap updates the timing under the
+        # paths.
+        set paths {}
+        foreach end $ends {
+            lappend paths [lrange [[$end path] pins] 1 end]
+        }
+        set round_swaps 0
+        foreach path_pins $paths {
+            foreach pin $path_pins {
+                # The walk ends at the launching register or input port; the clock network
+                # behind them is never touched.
+                if {[catch {get_cells -of_objects $pin} sta_inst] || [llength $sta_inst] == 0} {
                     break
                 }
-                set ok [expr {![dict exists $tried $name] && [swappable $inst $launch]}]
-                if {$ok && $step eq "hold" && $launch} {
-                    # a register without a figure at SS is left alone
-                    set ok [expr {[dict exists $launch_slack $name]
-                        && [dict get $launch_slack $name] >= $launch_guard_ss}]
-                } elseif {$ok && $step eq "hold" && [pin_slack $pin max] < $setup_guard_ff} {
-                    set ok 0
-                }
-                if {$ok && $step eq "setup" && [pin_slack $pin min] < $hold_guard_ss} {
-                    set ok 0
-                }
-                if {$ok} {
-                    lassign [vt_of [[$inst getMaster] getName]] stem vt
-                    set ok [dict exists $next $vt]
-                }
-                if {$ok} {
-                    set to [dict get $next $vt]
-                    set ok [expr {$to ne "SL" || ($slvt + 1) <= $slvt_cap * $cells}]
-                }
-                if {!$ok} {
-                    if {$launch} {
+                if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+                    set inst [sta::sta_to_db_inst $sta_inst]
+                    set name [$inst getName]
+                    set launch [is_register $inst]
+                    if {$launch && $step ne "hold"} {
                         break
                     }
-                    continue
+                    set ok [expr {![dict exists $tried $name] && [swappable $inst $launch]}]
+                    if {$ok && $step eq "hold" && $launch} {
+                        # a register without a figure at SS is left alone
+                        set ok [expr {[dict exists $launch_slack $name]
+                            && [dict get $launch_slack $name] >= $launch_guard_ss}]
+                    } elseif {$ok && $step eq "hold" && [pin_slack $pin max] < $setup_guard_ff} {
+                        set ok 0
+                    }
+                    if {$ok && $step eq "setup" && [pin_slack $pin min] < $hold_guard_ss} {
+                        set ok 0
+                    }
+                    if {!$ok || ![swap_vt $sta_inst $inst $next ""]} {
+                        if {$launch} {
+                            break
+                        }
+                        continue
+                    }
+                    incr round_swaps
+                    # one cell an endpoint a round, so that each swap is timed before the next
+                    break
                 }
-                replace_cell $sta_inst $stem$to
-                utl::info FLW 954 "$name: $stem$vt to $stem$to"
-                dict set tried $name 1
-                if {$to eq "SL"} {
-                    incr slvt
-                } elseif {$vt eq "SL"} {
-                    incr slvt -1
-                }
-                incr swapped
-                incr round_swaps
-                # one cell an endpoint a round, so that each swap is timed before the next
-                break
             }
         }
-    }
-    utl::info FLW 952 "round $round: [llength $ends] endpoints, $round_swaps cells swapped"
-    if {$round_swaps == 0} {
-        break
+        utl::info FLW 952 "round $round: [llength $ends] endpoints, $round_swaps cells swapped"
+        if {$round_swaps == 0} {
+            break
+        }
     }
 }
 report_state "after $swapped swaps"
