@@ -205,3 +205,11 @@ The setup paths at SS end in the bank controller's search and at the soft-bit ba
 The final layout picture is runs/route_r15_final.png (``scripts/layout_picture.py`` on the final DEF).
 
 Not done in this run: the cause of the -504.3 ps figure above; the slew of the test-enable nets was not compared between the flow's extraction and the sign-off's, since both now read no violation.
+
+After the run: the swap scripts restructured
+--------------------------------------------
+
+Commit 9f04734 gives the slew, hold and setup steps of ``flow/eco_vt.tcl`` one procedure for a swap, where the slew step had repeated the swap, its SLVT cap and its counting, and lets ``flow/eco.mk`` run the six swap sessions from one list instead of two loops.
+A rerun of r15's eco step with it (the repairs and the ECO route unchanged, since their input sums are equal) gave the same swaps in every session, the same check figures and no slew or capacitance violation at FF or SS in either mode.
+The slew step's swapping, which found nothing to do in r15, was tried on r15's placed database at a 40 ps limit with placement estimates: 1,504 drivers in its first round and 1 in its second, as before the change.
+Then ``make signoff SIGNOFF_JOBS=14`` of commit 9f04734 on that build ran the final stage again and the sign-off: SIGNOFF PASS with 28 checks passed (electrical 13 of 13, slack 36 of 36, record 18 of 18), and the own scripts passed.
