@@ -51,8 +51,15 @@ set hold_guard_ss 30
 # SLVT share: the specification allows 28% of the cells; the swaps stop at 27%.
 set slvt_cap 0.27
 
+# The worst slack is taken from the worst path of each group. After four hold swaps in one session
+# (run r15, func at FF) the tool's running worst slack read -504.3 ps, where every path and a fresh
+# session read +219.0 ps, and the pin slacks that guard the swaps equalled a fresh session's.
 proc worst {min_max} {
-    return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+    set worst 1e30
+    foreach path [sta::find_timing_paths -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+    return $worst
 }
 proc short_ends {min_max limit} {
     return [sta::find_timing_paths -path_delay $min_max -group_path_count 100000 \
