@@ -134,6 +134,8 @@ include flow/eco.mk
 # hand-off views of the final database
 include flow/views.mk
 
+include eco/llr_rounding/rules.mk
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
