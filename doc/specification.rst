@@ -108,8 +108,32 @@ Modulation  T1      T2      T3
 256QAM      2,513   1,257   628
 ==========  ======  ======  =====
 
-Each LLR is the term multiplied by the layer's 16-bit unsigned SINR scale, shifted right by 12 (arithmetic, rounding down) and saturated to -127 to +127.
+Each LLR is the product x of the term and the layer's 16-bit unsigned SINR scale, divided by 4,096, rounded to an integer and saturated to -127 to +127.
 A positive LLR favours bit 0.
+Release 1.1 rounds to nearest with ties away from zero:
+
+.. math::
+
+   \mathrm{LLR} = \mathrm{sat}_{127}\left( \left\lfloor \frac{x + 2^{11} - s}{2^{12}} \right\rfloor \right)
+
+where s is 1 when x is negative and 0 otherwise.
+The rule is odd (LLR(-x) = -LLR(x)), so the descrambler's negation and the rounding can be applied in either order.
+Release 1.0 shifts x right by 12 (arithmetic, rounding down) before the saturation.
+Its mean error is half an LSB toward negative values, so every LLR leans toward bit 1, and the descrambler turns this lean into noise that follows the scrambling sequence.
+The rounding is the only difference between the releases.
+Latency, throughput, the saturation range and the order of the LLRs are the same in both.
+
+============  ===========  ===========
+x             Release 1.0  Release 1.1
+============  ===========  ===========
+2,047         0            0
+2,048         0            1
+-2,047        -1           0
+-2,048        -1           -1
+-6,143        -2           -1
+-522,240      -127         -127
+============  ===========  ===========
+
 The range is symmetric, so the descrambler's negation never overflows.
 
 Descrambler
