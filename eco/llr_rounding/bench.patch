@@ -1,5 +1,5 @@
 diff --git a/tb/kahala_demap_tb.sv b/tb/kahala_demap_tb.sv
-index 8fee282..41c25fe 100644
+index 8fee282..e7fe61e 100644
 --- a/tb/kahala_demap_tb.sv
 +++ b/tb/kahala_demap_tb.sv
 @@ -33,6 +33,7 @@ module kahala_demap_tb;
@@ -10,7 +10,16 @@ index 8fee282..41c25fe 100644
      localparam int MAX_HOLDS   = 16;
      localparam int STALL_LIMIT = 40000;
      localparam int POLL_LIMIT  = 400;
-@@ -128,11 +129,16 @@ module kahala_demap_tb;
+@@ -45,6 +46,8 @@ module kahala_demap_tb;
+     int    seed = 1;
+     bit    verbose = 1'b0;
+     string folder;
++    string case_files [10] = '{"script.hex", "re_a.hex", "re_b.hex", "loads.hex", "blocks_a.hex", "blocks_b.hex",
++                               "beats_a.hex", "beats_b.hex", "pairs_a.hex", "pairs_b.hex"};
+ 
+     // ports
+     logic         clk_core = 1'b0;
+@@ -128,11 +131,16 @@ module kahala_demap_tb;
      logic [143:0] beat_a_mem  [0:MAX_BEATS-1];
      logic [143:0] beat_b_mem  [0:MAX_BEATS-1];
      logic [95:0]  script_mem  [0:MAX_SCRIPT-1];
@@ -27,7 +36,7 @@ index 8fee282..41c25fe 100644
      longint watchdog_limit;
  
      // bench state
-@@ -190,6 +196,7 @@ module kahala_demap_tb;
+@@ -190,6 +198,7 @@ module kahala_demap_tb;
      int  block_carrier;
      int  block_index;
      int  block_offset;
@@ -35,7 +44,7 @@ index 8fee282..41c25fe 100644
  
      bit     rate_armed [2];
      int     rate_symbols [2];
-@@ -284,6 +291,19 @@ module kahala_demap_tb;
+@@ -284,6 +293,41 @@ module kahala_demap_tb;
          return optional_block(carrier, block_total[carrier] - 1);
      endfunction
  
@@ -52,10 +61,32 @@ index 8fee282..41c25fe 100644
 +        return int'(value);
 +    endfunction
 +
++    // the cases lie beside the bench's own folder, since a run starts from the project's root and a patched
++    // copy of the bench must read the vectors generated in that copy
++    function automatic string case_root();
++        string path = `__FILE__;
++        int slashes = 0;
++        for (int k = path.len() - 1; k >= 0; k--)
++            if (path[k] == "/") begin
++                slashes++;
++                if (slashes == 2)
++                    return {path.substr(0, k), "tests/cases/"};
++            end
++        return "tests/cases/";
++    endfunction
++
++    function automatic bit readable(string name);
++        int handle = $fopen(name, "r");
++        if (handle == 0)
++            return 1'b0;
++        $fclose(handle);
++        return 1'b1;
++    endfunction
++
      function automatic string describe(logic [15:0] tag, logic [127:0] llr);
          return $sformatf("tag 0x%04x (carrier %0d first %0d last %0d valid %0d cb %0d parity %0d) llr 0x%032x",
                           tag, tag[0], tag[1], tag[2], tag[7:3], tag[14:8], tag[15], llr);
-@@ -293,6 +313,7 @@ module kahala_demap_tb;
+@@ -293,6 +337,7 @@ module kahala_demap_tb;
      task automatic take_beat(logic [127:0] llr, logic [15:0] tag);
          int carrier = int'(tag[0]);
          int index;
@@ -63,7 +94,7 @@ index 8fee282..41c25fe 100644
          logic [143:0] expected;
  
          for (int lane = 0; lane < 16; lane++)
-@@ -328,7 +349,12 @@ module kahala_demap_tb;
+@@ -328,7 +373,12 @@ module kahala_demap_tb;
              block_offset = 0;
          end
  
@@ -77,7 +108,7 @@ index 8fee282..41c25fe 100644
          if (expected != {tag, llr}) begin
              $display("expected %s", describe(expected[143:128], expected[127:0]));
              $display("observed %s", describe(tag, llr));
-@@ -348,6 +374,48 @@ module kahala_demap_tb;
+@@ -348,6 +398,48 @@ module kahala_demap_tb;
          end
      endtask
  
@@ -126,7 +157,7 @@ index 8fee282..41c25fe 100644
      task automatic mark_optional(int carrier, int slot);
          if (slot > optional_slot[carrier])
              optional_slot[carrier] = slot;
-@@ -655,6 +723,9 @@ module kahala_demap_tb;
+@@ -655,6 +747,9 @@ module kahala_demap_tb;
          end
          if (load_count != load_total)
              fail($sformatf("only %0d of %0d loads were taken", load_count, load_total));
@@ -136,7 +167,7 @@ index 8fee282..41c25fe 100644
          for (int c = 0; c < 2; c++)
              if (rate_armed[c]) begin
                  if (rate_t0[c] < 0 || rate_t1[c] <= rate_t0[c])
-@@ -669,6 +740,8 @@ module kahala_demap_tb;
+@@ -669,6 +764,8 @@ module kahala_demap_tb;
          $display("FIGURE cycles %0d", cycle - release_cycle);
          $display("blocks %0d of A and %0d of B, beats %0d and %0d", received_blocks[0], received_blocks[1],
                   received_beats[0], received_beats[1]);
@@ -145,7 +176,7 @@ index 8fee282..41c25fe 100644
          if (!failed)
              $display("BENCH PASS");
          stopped = 1'b1;
-@@ -795,6 +868,8 @@ module kahala_demap_tb;
+@@ -795,6 +892,8 @@ module kahala_demap_tb;
              re_total[c] = 0;
              block_total[c] = 0;
              beat_total[c] = 0;
@@ -154,7 +185,19 @@ index 8fee282..41c25fe 100644
              re_count[c] = 0;
              re_limit[c] = 0;
              re_mode[c] = 0;
-@@ -871,6 +946,8 @@ module kahala_demap_tb;
+@@ -860,7 +959,10 @@ module kahala_demap_tb;
+         if (apb_random == 0)
+             apb_random = 1;
+ 
+-        folder = {"tests/cases/", test, "/"};
++        folder = {case_root(), test, "/"};
++        foreach (case_files[k])
++            if (!readable({folder, case_files[k]}))
++                fail({"no file ", folder, case_files[k]});
+         for (int k = 0; k < MAX_SCRIPT; k++)
+             script_mem[k] = '0;
+         $readmemh({folder, "script.hex"}, script_mem);
+@@ -871,6 +973,8 @@ module kahala_demap_tb;
          $readmemh({folder, "blocks_b.hex"}, block_b_mem);
          $readmemh({folder, "beats_a.hex"}, beat_a_mem);
          $readmemh({folder, "beats_b.hex"}, beat_b_mem);
@@ -163,7 +206,7 @@ index 8fee282..41c25fe 100644
          for (int k = 0; k < MAX_SCRIPT; k++) begin
              word = script_mem[k];
              if (word[95:88] == SIZE[7:0])
-@@ -883,6 +960,8 @@ module kahala_demap_tb;
+@@ -883,6 +987,8 @@ module kahala_demap_tb;
                      5: beat_total[0] = int'(word[63:32]);
                      6: beat_total[1] = int'(word[63:32]);
                      7: watchdog_limit = longint'(word[63:32]);
