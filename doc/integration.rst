@@ -30,8 +30,15 @@ File                               Contents
 =================================  ===============================================================
 
 The netlists leave out taps, fill and decap cells.
-The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, which obstructs M1 to M9 over the outline up to y = 295.416 um, so the top routes around the block and reaches its signal pins at the edges.
-A strip of 0.774 um along the north edge is left out of the obstructions (see Known limits).
+The abstract obstructs the whole die, 198.774 by 296.19 um, on every layer that the block uses: M1 to M9, the cut layers V1 to V8 and the threshold-voltage implants.
+The top therefore routes around the block and reaches the signal pins from outside the edges, on the pins' own layers (M4 on the west and east edges, M5 on the south edge).
+The pins lie inside the obstructions of their layers, as ``write_abstract_lef`` writes them.
+V9 is left open, so that the top can join the M9 supply pins from the layer above.
+``write_abstract_lef -bloat_occupied_layers`` ends its obstructions at the block's bounding box, which stops at the highest pin (y = 295.416 um), and obstructs no cut layer, so the obstructions are widened to the die and the cut layers added when the abstract is written.
+``make check-views`` compares the union of the abstract's obstructions and pins with the die, layer by layer, on every layer of the routed design and of the abstract.
+It must also reject the abstract as the tool alone writes it, which is release 1.0's abstract.
+On run r15's database the check passed on all 23 layers.
+It rejected release 1.0's abstract, in which the metal and implant layers were open along the north edge (a strip of 0.774 um, 153.85 um2) and the cut layers over the whole die.
 
 The parasitics are extracted from the final database with the kit's RC rules, in a session for each corner.
 ASAP7 has one set of rules, so the three files agree but for their header.
@@ -266,5 +273,4 @@ Known limits
 - The views hold no arc to a clock generated inside the block (carA, carB).
 - The SRAMs have a typical view only. The insertion at the macro clock pins and the power and drop figures are estimates, and so is sign-off's worst hold path (+6.6 ps at FF), which ends at a data pin of ``u_bank_ctrl.u_bank_0``. No data path from an input or to an output ends or starts at a macro pin, so the timing views do not rest on the macros' view.
 - The drop figures assume ideal sources on the block's M9 pins.
-- The abstract obstructs M1 to M9 from the south edge up to y = 295.416 um, the top of the highest pin, so no top-level net crosses the block. The strip of 0.774 um above it, along the north edge, has no obstruction, and the top's router may use it unless the top blocks it.
 - Reset pulses shorter than those of the bench are not tested.

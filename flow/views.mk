@@ -199,3 +199,30 @@ $(VIEWS_CHECK)/wrong_edge.rejected: $(VIEWS_DATABASE) scripts/report_pins.tcl te
 		|| { echo "FAIL check-views: report_pins failed for another reason"; exit 1; }
 	rm -f $(VIEWS_CHECK)/wrong_edge.odb
 	touch $@
+
+# abstract against the die, layer by layer
+# Every layer of the block's routing and of the abstract must be obstruction or pin over the
+# whole die, and the check must reject the abstract as the tool alone writes it.
+.PHONY: check-abstract
+check-views: check-abstract
+check-abstract: $(VIEWS_CHECK)/abstract.pass $(VIEWS_CHECK)/wrong_abstract.rejected
+
+VIEWS_ABSTRACT_CHECK = $(VIEWS_RUN) && python3 scripts/check_abstract.py $< $(VIEWS_OUT)/$(VIEWS_DESIGN).def $$TECH_LEF
+
+$(VIEWS_CHECK)/abstract.pass: $(VIEWS_OUT)/$(VIEWS_DESIGN).lef $(VIEWS_OUT)/$(VIEWS_DESIGN).def \
+		scripts/check_abstract.py $(VIEWS_VARS)
+	mkdir -p $(@D) && $(VIEWS_ABSTRACT_CHECK) 2>&1 | tee $(@:.pass=.log)
+	touch $@
+
+$(VIEWS_CHECK)/wrong_abstract.lef: $(VIEWS_DATABASE) tests/cases/views/write_tool_abstract.tcl
+	mkdir -p $(@D) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_LEF=$@ \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) tests/cases/views/write_tool_abstract.tcl \
+		2>&1 | tee $(@:.lef=_write.log)
+
+$(VIEWS_CHECK)/wrong_abstract.rejected: $(VIEWS_CHECK)/wrong_abstract.lef $(VIEWS_OUT)/$(VIEWS_DESIGN).def \
+		scripts/check_abstract.py $(VIEWS_VARS)
+	$(VIEWS_ABSTRACT_CHECK) > $(@:.rejected=.log) 2>&1 \
+		&& { echo "FAIL check-views: the abstract $< passed"; exit 1; }; tail -n 1 $(@:.rejected=.log)
+	grep -q '^FAIL check_abstract: .* used layers are open over part of the die: .*\bM4\b' $(@:.rejected=.log) \
+		|| { echo "FAIL check-views: check_abstract failed on $< for another reason"; exit 1; }
+	touch $@
