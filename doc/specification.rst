@@ -376,12 +376,12 @@ The figure is the count of layer-symbols accepted after the window's first RE, d
 Size
 ----
 
-The final netlist of run r11 holds 122,606 logic cells, 20,727 of them registers, with ``EQ_CMULT`` = 2, the lowest value that meets the throughput.
+The final database of run r15 holds 124,173 logic cells, 20,727 of them registers, and ten tie cells, with ``EQ_CMULT`` = 2, the lowest value that meets the throughput.
 The requirements estimated the block at about 50,000 cells.
-The staging units, the bank controller, the equalizers and the demappers hold three quarters of the logic cells; the 5,100 hold buffers of the ECO stage are a row of their own.
+The staging units, the bank controller, the equalizers and the demappers hold seven tenths of the logic cells, and the cells that the flow inserted (clock gate copies, clock tree, balance, hold, port and repair buffers, and scan output gates) are 18,430 of them.
 
 =========================  ===========  =========
-Unit                       Logic cells  Registers
+Unit                             Cells  Registers
 =========================  ===========  =========
 u_apb_regs                       1,790        480
 u_bank_ctrl                     17,630      3,945
@@ -397,24 +397,27 @@ u_equalizer_b                   12,122        864
 u_re_fifo_a                      1,738        766
 u_re_fifo_b                      1,719        766
 u_staging_a                     16,255      4,885
-u_staging_b                     16,252      4,885
+u_staging_b                     16,258      4,885
 u_weight_ctrl                    3,015        853
 shared                              57          0
 clock gate copies                3,594          0
-clock tree buffers                 752          0
-clock balance buffers              613          0
+clock tree buffers                 729          0
+clock balance buffers              966          0
 scan output gates                   16          0
 port buffers                       540          0
-hold buffers                     5,100          0
-repair buffers and clones        6,254          0
-Logic cells, total             122,606     20,727
+hold buffers                     5,566          0
+repair buffers and clones        7,019          0
+Logic cells, total             124,173     20,727
+tie cells                           10          0
+Cells, total                   124,183     20,727
 =========================  ===========  =========
 
 Registers are counted in the unit that their names carry, and cells that the flow inserted are counted by kind in rows of their own.
 A combinational cell is counted in the unit that owns most of the register and macro inputs that it reaches before the first register or macro (or, when it reaches only output ports, most of the registers that drive it), and in the shared row on a tie or when it reaches neither.
-The ten tie cells and the ten macros are not logic cells.
-Synthesis of the same run gave 114,430 cells.
-The table is written by ``scripts/report_units.py`` from the final netlist of run r11 (commit 0a4eced).
+The cell total equals the placed cell count of run r15's sign-off (124,183).
+Taps (7,975), fill (74,224) and decap (91,578) are placed as well but are not counted, because the netlist leaves them out, and the ten macros (eight in ``u_bank_ctrl``, two in ``u_weight_ctrl``) are not cells of the table.
+Synthesis of the same run gave 114,420 cells.
+The table is written by ``scripts/report_units.py`` from the netlist that ``make views`` writes from run r15's final database (``6_final.odb``), and the counts of taps, fill and decap are those of ``scripts/report_cells.tcl`` on that database.
 
 Unit interfaces
 ---------------

@@ -506,7 +506,7 @@ def main():
     rule = "%s  %s  %s" % ("=" * width, "=" * 11, "=" * 9)
     print(netlist.module, os.path.abspath(arguments.netlist))
     print(rule)
-    print("%-*s  %11s  %9s" % (width, "Unit", "Logic cells", "Registers"))
+    print("%-*s  %11s  %9s" % (width, "Unit", "Cells", "Registers"))
     print(rule)
     logic_total = 0
     register_total = 0
@@ -516,12 +516,15 @@ def main():
             logic_total += cells[row]
             register_total += registers[row]
     print("%-*s  %11s  %9s" % (width, "Logic cells, total", group(logic_total), group(register_total)))
-    print(rule)
+
+    # tie cells, and any physical-only cells that the netlist holds
     other_total = 0
     for row in other_rows:
         if cells[row]:
-            print("%s: %s" % (row, group(cells[row])))
+            print("%-*s  %11s  %9s" % (width, row, group(cells[row]), group(0)))
             other_total += cells[row]
+    print("%-*s  %11s  %9s" % (width, "Cells, total", group(logic_total + other_total), group(register_total)))
+    print(rule)
     macro_total = sum(macros.values())
     by_unit = ", ".join("%s %d" % item for item in sorted(macros.items()))
     print("macros: %s" % group(macro_total) + (" (%s)" % by_unit if by_unit else ""))
