@@ -42,8 +42,58 @@ The data inputs are characterized at the transition that the SDC's driving cell 
 The views carry no derate.
 In the sequential libraries the views are written with, the clock gates' CLK to GCLK fall arc has its ``when`` condition removed, because OpenSTA passes no clock edge through a gate whose ENA or SE is held at 1, and in shift mode ``test_mode`` holds SE.
 
-The hand-off SDC files are the project's constraints as sign-off reads them.
-They source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` refers each port budget to the register nearest the mean clock arrival, and they apply only where the block itself is timed flat.
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC files hold the project's constraints of each mode in plain SDC, which OpenSTA reads with ``kahala_demap.v`` and one corner's Liberty alone.
+They are written by ``scripts/write_handoff_sdc.tcl`` in an openroad session of the final database with the libraries and parasitics of SS, TT and FF, after the clock tree, and each constraint is written as that session applies it.
+Values are written as evaluated, and port groups, register sets and patterns keep the query that selected them.
+In functional mode ``test_mode`` and ``scan_en`` are held at 0, and in shift mode ``test_mode`` at 1.
+Times are in ps and capacitance in fF, as the files' ``set_units`` states.
+
+The port budgets stay referred to a register, by ``-reference_pin`` on its clock pin, rather than to the clock port with the insertion written as a number.
+The timer then takes the register's clock arrival at the corner that it times, so one file serves every corner, and at the top that arrival includes the top's own delay to ``clk_core`` and ``apb_pclk``.
+A number would hold at one corner only, since the mean core arrival is 294 ps at SS and 207 ps at FF.
+
+Each clock's register is the one nearest the mean arrival at all three corners together, as ``at_mean_arrival`` picks it in a session of every corner (run r15):
+
+======  =====  =======================================================
+Mode    Clock  Reference pin
+======  =====  =======================================================
+func    core   ``u_staging_a.u_read.st_word[26]$_DFFE_PP_/CLK``
+shift   scan   ``u_staging_b.rows[1].u_row.fragment[30]$_DFFE_PP_/CLK``
+both    pclk   ``u_apb_regs.shadow_b_e_small[10]$_SDFFE_PP0P_/CLK``
+======  =====  =======================================================
+
+Sign-off times each corner in a session of its own, where ``at_mean_arrival`` picks the register nearest the mean at that corner alone.
+These picks differ between corners, and on run r15 the core register picked at SS arrives 5.3 ps before the mean at FF, and the one picked at FF 8.3 ps after the mean at SS.
+A file written in a session of one corner would therefore be off by that much at another.
+
+``make check-handoff-sdc``, which ``make check-views`` runs, times the final database at SS and FF in both modes with the views' SPEF, once with the project's SDC as sign-off reads it (openroad, final database) and once with the hand-off SDC (OpenSTA, ``kahala_demap.v``).
+It compares the worst setup and hold slack at every port and at every register data pin.
+A slack that counts from a port budget moves by the difference between the hand-off register's clock arrival and that of the one-corner pick, which the check measures and requires to be under 2 ps.
+That difference is the tolerance, with 0.002 ps on top because slacks are compared at 0.001 ps.
+
+Every port (378 inputs and 198 outputs) and register data pin (63,561) is compared, 43,394 of them timed in functional mode and 64,137 in shift mode (run r15):
+
+=============  =======  ==================  ==================================================  =========  ======
+Mode, corner   Slacks   Equal to 0.002 ps   Largest difference, hand-off less project           Tolerance  Result
+=============  =======  ==================  ==================================================  =========  ======
+func, SS       86,787   84,597              -0.785 ps, setup (``re_a_data[70]``)                0.787 ps   pass
+func, FF       86,787   85,030              -1.488 ps, hold (``re_b_data[60]``)                 1.489 ps   pass
+shift, SS      128,273  84,601              +0.567 ps, setup (a register's ``SE``)              0.568 ps   pass
+shift, FF      128,273  85,037              -1.441 ps, setup (``re_a_data[79]``)                1.443 ps   pass
+=============  =======  ==================  ==================================================  =========  ======
+
+The slacks that differ are those of paths from or to a port, whose budgets count from the reference registers, so in shift mode they include the scan enable of every register.
+The pclk register is the same as sign-off's at FF and 0.026 ps apart at SS.
+
+The check rejects a hand-off SDC whose ``wl_ready`` output budget is moved from 450 to 460 ps (functional mode, SS), on that one slack:
+
+.. code-block:: text
+
+   setup at wl_ready: project 242.102, hand-off 232.887, -9.215 ps
+   FAIL check_handoff_sdc: 1 slacks of the hand-off SDC differ from the project's SDC by more than 0.787 ps in func at SS
 
 Clocks
 ------

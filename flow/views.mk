@@ -106,9 +106,18 @@ $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1)_$(2).lib: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIE
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
 
-# hand-off constraints, as the project keeps them
-$(VIEWS_OUT)/$(VIEWS_DESIGN)_%.sdc: constraints/%.sdc
-	mkdir -p $(@D) && cp $< $@
+# hand-off constraints, standalone
+# The project's SDC is read in one session of every corner, and each of its constraints is written
+# back with every sign-off procedure resolved. The session takes about 6 GB, so the two modes are
+# not to be written at once.
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_%.sdc: $(VIEWS_DATABASE) constraints/%.sdc scripts/write_handoff_sdc.tcl \
+		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(corner).spef $(VIEWS_WORK)/liberty/$(corner).list)
+	$(VIEWS_RUN) && HANDOFF_DATABASE=$(VIEWS_DATABASE) HANDOFF_SDC=constraints/$*.sdc HANDOFF_MODE=$* \
+		HANDOFF_CORNERS="$(VIEWS_CORNERS)" $(foreach corner,$(VIEWS_CORNERS),HANDOFF_SPEF_$(corner)=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(corner).spef \
+		HANDOFF_LIBERTY_$(corner)="$$(cat $(VIEWS_WORK)/liberty/$(corner).list)") HANDOFF_OUT=$@.new \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_handoff_sdc.tcl \
+		2>&1 | tee $(VIEWS_LOGS)/write_handoff_sdc_$*.log
+	grep -q '^PASS write_handoff_sdc $*:' $(VIEWS_LOGS)/write_handoff_sdc_$*.log && mv $@.new $@
 
 # clock insertion with the slow corner's parasitics
 $(VIEWS_REPORTS)/clock_insertion.csv: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)_SS.spef \
@@ -198,4 +207,55 @@ $(VIEWS_CHECK)/wrong_edge.rejected: $(VIEWS_DATABASE) scripts/report_pins.tcl te
 	grep -q '^  re_a_data\[0\] is on the east edge' $(VIEWS_CHECK)/wrong_edge.log \
 		|| { echo "FAIL check-views: report_pins failed for another reason"; exit 1; }
 	rm -f $(VIEWS_CHECK)/wrong_edge.odb
+	touch $@
+
+# check of the hand-off SDC against the project's SDC
+# Both are timed on the final database at the slow and the fast corner in both modes, the project's
+# SDC as sign-off reads it and the hand-off SDC on the final netlist alone, and the check must
+# reject a hand-off SDC with one output budget moved by 10 ps.
+HANDOFF_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK)/handoff_$(mode)_$(corner).pass))
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(HANDOFF_CHECKS) $(VIEWS_CHECK)/handoff_moved_budget.rejected
+check-views: check-handoff-sdc
+
+define handoff_check
+$(VIEWS_CHECK)/project_$(1)_$(2).csv: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef \
+		$(VIEWS_WORK)/liberty/$(2).list constraints/$(1).sdc scripts/check_handoff_sdc.tcl
+	mkdir -p $$(@D) && FLOW_HOME=$(FLOW_HOME) CHECK_ROLE=project CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+		CHECK_LIBERTY="$$$$(cat $(VIEWS_WORK)/liberty/$(2).list)" CHECK_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef \
+		CHECK_DATABASE=$(VIEWS_DATABASE) CHECK_SDC=constraints/$(1).sdc CHECK_TABLE=$$@.new \
+		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/check_handoff_sdc.tcl 2>&1 | tee $$(@:.csv=.log)
+	grep -q '^PASS check_handoff_sdc project $(1) $(2):' $$(@:.csv=.log) && mv $$@.new $$@
+
+$(VIEWS_CHECK)/handoff_$(1)_$(2).pass: $(VIEWS_CHECK)/project_$(1)_$(2).csv $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1).sdc \
+		$(VIEWS_OUT)/$(VIEWS_DESIGN).v
+	CHECK_ROLE=handoff CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY="$$$$(cat $(VIEWS_WORK)/liberty/$(2).list)" \
+		CHECK_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef CHECK_NETLIST=$(VIEWS_OUT)/$(VIEWS_DESIGN).v \
+		CHECK_SDC=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1).sdc CHECK_PROJECT_TABLE=$$< CHECK_TABLE=$$(@:.pass=.csv) \
+		$(STA) -no_splash -exit -threads $(VIEWS_THREADS) scripts/check_handoff_sdc.tcl 2>&1 | tee $$(@:.pass=.log)
+	grep -q '^PASS check_handoff_sdc $(1) $(2):' $$(@:.pass=.log)
+	touch $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(eval $(call handoff_check,$(mode),$(corner)))))
+
+# A hand-off SDC with a wrong budget must fail the check on the slacks themselves, not on a crash.
+$(VIEWS_CHECK)/handoff_moved_budget.sdc: $(VIEWS_OUT)/$(VIEWS_DESIGN)_func.sdc
+	mkdir -p $(@D)
+	sed '/^set_output_delay .* -max 450 \[get_ports wl_ready\]$$/s/ -max 450 / -max 460 /' $< > $@.new
+	[[ $$(diff $< $@.new | grep -c '^>') -eq 1 ]] \
+		|| { echo "FAIL check-views: $< no longer has one budget of 450 ps at wl_ready"; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_CHECK)/handoff_moved_budget.rejected: $(VIEWS_CHECK)/handoff_moved_budget.sdc $(VIEWS_CHECK)/project_func_SS.csv \
+		$(VIEWS_OUT)/$(VIEWS_DESIGN).v
+	CHECK_ROLE=handoff CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBERTY="$$(cat $(VIEWS_WORK)/liberty/SS.list)" \
+		CHECK_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_SS.spef CHECK_NETLIST=$(VIEWS_OUT)/$(VIEWS_DESIGN).v CHECK_SDC=$< \
+		CHECK_PROJECT_TABLE=$(VIEWS_CHECK)/project_func_SS.csv CHECK_TABLE=$(@:.rejected=.csv) \
+		$(STA) -no_splash -exit -threads $(VIEWS_THREADS) scripts/check_handoff_sdc.tcl > $(@:.rejected=.log) 2>&1 \
+		&& { echo "FAIL check-views: the hand-off SDC $< passed"; exit 1; }; tail -n 8 $(@:.rejected=.log)
+	grep -q '^FAIL check_handoff_sdc: .* slacks of the hand-off SDC differ from the project' $(@:.rejected=.log) \
+		|| { echo "FAIL check-views: the check did not reject $< on its slacks"; exit 1; }
+	grep -q '^  setup at wl_ready: ' $(@:.rejected=.log) && grep -q '^FIGURE handoff_slacks_over_tolerance_func_SS 1$$' $(@:.rejected=.log) \
+		|| { echo "FAIL check-views: the check did not reject wl_ready alone"; exit 1; }
 	touch $@
