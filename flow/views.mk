@@ -131,30 +131,37 @@ $(VIEWS_REPORTS)/scan_chains.csv: $(VIEWS_OUT)/$(VIEWS_DESIGN).v scripts/sim_sca
 		2>&1 | tee $(VIEWS_REPORTS)/write_scan_table.log
 
 # check of the timing views against flat timing of the block's netlist and parasitics
-# The views are held to flat timing at the slow and the fast corner in both modes, and the check
+# The views are held to flat timing without derates at the slow and the fast corner in both modes,
+# and the margin column of the port budget table to flat timing with the block's derates. The check
 # must reject a view written the wrong way (from the project's SDC as it stands, and with both
-# corners in one session) and a pin moved off its edge.
+# corners in one session), a margin column lower than derated flat timing needs and a pin moved
+# off its edge.
 VIEWS_CHECK := $(VIEWS_OUT)/check
 VIEWS_CHECK_CORNERS := SS FF
 VIEWS_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK)/view_$(mode)_$(corner).pass))
 VIEWS_CHECK_RUN = $(STA) -no_splash -exit -threads $(VIEWS_THREADS) scripts/check_views.tcl
 
 check-views: $(VIEWS_CHECKS) $(VIEWS_CHECK)/wrong_sdc.rejected $(VIEWS_CHECK)/wrong_corners.rejected \
-		$(VIEWS_CHECK)/wrong_edge.rejected
+		$(VIEWS_CHECK)/wrong_margin.rejected $(VIEWS_CHECK)/wrong_edge.rejected
 
 define views_check
-$(VIEWS_CHECK)/flat_$(1)_$(2).csv: $(VIEWS_OUT)/$(VIEWS_DESIGN).v $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef \
-		$(VIEWS_WORK)/liberty/$(2).list tests/cases/views/views_top.v tests/cases/views/$(1).sdc scripts/check_views.tcl
+$(VIEWS_CHECK)/flat_$(1)_$(2).csv $(VIEWS_CHECK)/derated_$(1)_$(2).csv &: $(VIEWS_OUT)/$(VIEWS_DESIGN).v \
+		$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef $(VIEWS_WORK)/liberty/$(2).list tests/cases/views/views_top.v \
+		tests/cases/views/$(1).sdc constraints/$(1).sdc scripts/check_views.tcl
 	mkdir -p $$(@D) && CHECK_ROLE=flat CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 		CHECK_LIBERTY="$$$$(cat $(VIEWS_WORK)/liberty/$(2).list)" CHECK_TOP=tests/cases/views/views_top.v \
-		CHECK_SDC=tests/cases/views/$(1).sdc CHECK_TABLE=$$@ CHECK_NETLIST=$(VIEWS_OUT)/$(VIEWS_DESIGN).v \
-		CHECK_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef $$(VIEWS_CHECK_RUN) 2>&1 | tee $$(@:.csv=.log)
+		CHECK_SDC=tests/cases/views/$(1).sdc CHECK_TABLE=$(VIEWS_CHECK)/flat_$(1)_$(2).csv \
+		CHECK_NETLIST=$(VIEWS_OUT)/$(VIEWS_DESIGN).v CHECK_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(2).spef \
+		CHECK_DERATES=constraints/$(1).sdc CHECK_DERATED_TABLE=$(VIEWS_CHECK)/derated_$(1)_$(2).csv \
+		$$(VIEWS_CHECK_RUN) 2>&1 | tee $(VIEWS_CHECK)/flat_$(1)_$(2).log
 
-$(VIEWS_CHECK)/view_$(1)_$(2).pass: $(VIEWS_CHECK)/flat_$(1)_$(2).csv $(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1)_$(2).lib
+$(VIEWS_CHECK)/view_$(1)_$(2).pass: $(VIEWS_CHECK)/flat_$(1)_$(2).csv $(VIEWS_CHECK)/derated_$(1)_$(2).csv \
+		$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1)_$(2).lib doc/integration.rst
 	CHECK_ROLE=view CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY="$$$$(cat $(VIEWS_WORK)/liberty/$(2).list)" \
 		CHECK_TOP=tests/cases/views/views_top.v CHECK_SDC=tests/cases/views/$(1).sdc \
 		CHECK_TABLE=$(VIEWS_CHECK)/view_$(1)_$(2).csv CHECK_VIEW=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(1)_$(2).lib \
-		CHECK_FLAT_TABLE=$(VIEWS_CHECK)/flat_$(1)_$(2).csv $$(VIEWS_CHECK_RUN) 2>&1 | tee $$(@:.pass=.log)
+		CHECK_FLAT_TABLE=$(VIEWS_CHECK)/flat_$(1)_$(2).csv CHECK_DERATED_TABLE=$(VIEWS_CHECK)/derated_$(1)_$(2).csv \
+		CHECK_BUDGETS=doc/integration.rst $$(VIEWS_CHECK_RUN) 2>&1 | tee $$(@:.pass=.log)
 	touch $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(eval $(call views_check,$(mode),$(corner)))))
@@ -178,13 +185,37 @@ $(VIEWS_CHECK)/wrong_corners.lib: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)
 		$(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) tests/cases/views/write_two_corner_view.tcl \
 		2>&1 | tee $(@:.lib=_write.log)
 
-$(VIEWS_CHECK)/wrong_%.rejected: $(VIEWS_CHECK)/wrong_%.lib $(VIEWS_CHECK)/flat_func_FF.csv
+$(VIEWS_CHECK)/wrong_%.rejected: $(VIEWS_CHECK)/wrong_%.lib $(VIEWS_CHECK)/flat_func_FF.csv \
+		$(VIEWS_CHECK)/derated_func_FF.csv doc/integration.rst
 	CHECK_ROLE=view CHECK_MODE=func CHECK_CORNER=FF CHECK_LIBERTY="$$(cat $(VIEWS_WORK)/liberty/FF.list)" \
 		CHECK_TOP=tests/cases/views/views_top.v CHECK_SDC=tests/cases/views/func.sdc \
 		CHECK_TABLE=$(@:.rejected=.csv) CHECK_VIEW=$< CHECK_FLAT_TABLE=$(VIEWS_CHECK)/flat_func_FF.csv \
+		CHECK_DERATED_TABLE=$(VIEWS_CHECK)/derated_func_FF.csv CHECK_BUDGETS=doc/integration.rst \
 		$(VIEWS_CHECK_RUN) > $(@:.rejected=.log) 2>&1 \
 		&& { echo "FAIL check-views: the view $< passed"; exit 1; }; tail -n 25 $(@:.rejected=.log)
 	$(VIEWS_REJECTED)
+	touch $@
+
+# the right view against a margin column of 0 ps, which derated flat timing must exceed
+$(VIEWS_CHECK)/wrong_margin.rst: doc/integration.rst
+	mkdir -p $(@D)
+	sed 's/^\(``.*  \(core\|pclk\) \+\)[0-9.]\+ ps *$$/\10 ps/' $< > $@.new
+	[[ $$(diff $< $@.new | grep -c '^>') -ge 6 ]] \
+		|| { echo "FAIL check-views: the port budget table of $< has no margin column to lower"; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_CHECK)/wrong_margin.rejected: $(VIEWS_CHECK)/wrong_margin.rst $(VIEWS_OUT)/$(VIEWS_DESIGN)_func_SS.lib \
+		$(VIEWS_CHECK)/flat_func_SS.csv $(VIEWS_CHECK)/derated_func_SS.csv
+	CHECK_ROLE=view CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBERTY="$$(cat $(VIEWS_WORK)/liberty/SS.list)" \
+		CHECK_TOP=tests/cases/views/views_top.v CHECK_SDC=tests/cases/views/func.sdc \
+		CHECK_TABLE=$(@:.rejected=.csv) CHECK_VIEW=$(VIEWS_OUT)/$(VIEWS_DESIGN)_func_SS.lib \
+		CHECK_FLAT_TABLE=$(VIEWS_CHECK)/flat_func_SS.csv CHECK_DERATED_TABLE=$(VIEWS_CHECK)/derated_func_SS.csv \
+		CHECK_BUDGETS=$< $(VIEWS_CHECK_RUN) > $(@:.rejected=.log) 2>&1 \
+		&& { echo "FAIL check-views: the margin column of $< passed"; exit 1; }; tail -n 25 $(@:.rejected=.log)
+	grep -q '^FAIL check_views: .* exceed the derate margin' $(@:.rejected=.log) \
+		|| { echo "FAIL check-views: the check did not reject the margin column of $<"; exit 1; }
+	! grep -q '^FAIL check_views: .* differ from flat timing' $(@:.rejected=.log) \
+		|| { echo "FAIL check-views: the right view failed its agreement with flat timing"; exit 1; }
 	touch $@
 
 $(VIEWS_CHECK)/wrong_edge.rejected: $(VIEWS_DATABASE) scripts/report_pins.tcl tests/cases/views/move_pin.tcl \
@@ -199,3 +230,15 @@ $(VIEWS_CHECK)/wrong_edge.rejected: $(VIEWS_DATABASE) scripts/report_pins.tcl te
 		|| { echo "FAIL check-views: report_pins failed for another reason"; exit 1; }
 	rm -f $(VIEWS_CHECK)/wrong_edge.odb
 	touch $@
+
+# what write_timing_model does with a derate, on the functional view at SS
+.PHONY: views-derate
+views-derate: $(VIEWS_CHECK)/derate.log
+
+$(VIEWS_CHECK)/derate.log: $(VIEWS_DATABASE) $(VIEWS_OUT)/$(VIEWS_DESIGN)_SS.spef $(VIEWS_WORK)/func_views.sdc \
+		$(VIEWS_WORK)/liberty/SS.list tests/cases/views/write_derated_views.tcl
+	mkdir -p $(@D) && $(VIEWS_RUN) && VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN)_SS.spef \
+		VIEW_SDC=$(VIEWS_WORK)/func_views.sdc VIEW_LIBERTY="$$(cat $(VIEWS_WORK)/liberty/SS.list)" \
+		VIEW_OUT=$(VIEWS_CHECK)/derate $(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) \
+		tests/cases/views/write_derated_views.tcl 2>&1 | tee $@.new
+	mv $@.new $@

@@ -1,8 +1,9 @@
-# Tolerance of the view against flat timing, both timed without derates, since the view is
-# written without them. The 3 ps cover the slew of the outside driver at a pin with a short net.
-# Where a long net runs from the pin into the block, the view starts it from an ideal edge at the
-# pin, while flat timing counts part of its delay into the outside driver: about a sixth of that
-# net's wire delay on this block, so a fifth of it is allowed on top.
+# Tolerance of the view against flat timing, both timed without derates, since write_timing_model
+# sets the SDC's derates aside and the view carries none. The 3 ps cover the slew of the outside
+# driver at a pin with a short net. Where a long net runs from the pin into the block, the view
+# starts it from an ideal edge at the pin, while flat timing counts part of its delay into the
+# outside driver: about a sixth of that net's wire delay on this block, so a fifth of it is allowed
+# on top.
 set tolerance_ps 3.0
 set port_wire_share 0.2
 
@@ -21,8 +22,8 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set table $::env(CHECK_TABLE)
 switch $role {
-    flat {set inputs {CHECK_NETLIST CHECK_SPEF}}
-    view {set inputs {CHECK_VIEW CHECK_FLAT_TABLE}}
+    flat {set inputs {CHECK_NETLIST CHECK_SPEF CHECK_DERATES CHECK_DERATED_TABLE}}
+    view {set inputs {CHECK_VIEW CHECK_FLAT_TABLE CHECK_DERATED_TABLE CHECK_BUDGETS}}
     default {fail "CHECK_ROLE is $role, not flat or view"}
 }
 set files [list $::env(CHECK_TOP) $::env(CHECK_SDC) {*}$::env(CHECK_LIBERTY)]
@@ -30,7 +31,9 @@ foreach name $inputs {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
-    lappend files $::env($name)
+    if {$name ne "CHECK_DERATED_TABLE" || $role eq "view"} {
+        lappend files $::env($name)
+    }
 }
 foreach input $files {
     if {![file exists $input]} {
@@ -186,16 +189,21 @@ if {$role eq "flat"} {
             [llength $arrivals($clock)]]
     }
 } else {
-    set flat [open $::env(CHECK_FLAT_TABLE)]
-    while {[gets $flat line] >= 0} {
-        lassign [split $line ,] kind name value
-        if {$kind eq "latency"} {
-            set latency($name) $value
-        } elseif {$kind in {input output}} {
-            set flat_slack($name) [lrange [split $line ,] 2 7]
+    proc read_table {file slack_name} {
+        upvar $slack_name slack
+        set in [open $file]
+        while {[gets $in line] >= 0} {
+            lassign [split $line ,] kind name value
+            if {$kind eq "latency"} {
+                set ::latency($name) $value
+            } elseif {$kind in {input output}} {
+                set slack($name) [lrange [split $line ,] 2 7]
+            }
         }
+        close $in
     }
-    close $flat
+    read_table $::env(CHECK_DERATED_TABLE) derated_slack
+    read_table $::env(CHECK_FLAT_TABLE) flat_slack
     foreach clock [list $side_clock(core_) pclk] {
         if {![info exists latency($clock)]} {
             fail "$::env(CHECK_FLAT_TABLE) gives no arrival of $clock"
@@ -262,33 +270,40 @@ proc late_hold {pin} {
 proc ps {value} {
     return [expr {$value eq "untimed" ? $value : [format %.2f $value]}]
 }
-set rows {}
-foreach cell [lsort -dictionary [lmap cell [get_cells {launch_* capture_*}] {get_full_name $cell}]] {
-    if {![regexp {^(launch|capture)_(.*?)(?:_(\d+))?$} $cell -> kind port bit]} continue
-    set name [string range $cell [string first _ $cell]+1 end]
-    set port [expr {$bit eq "" ? $port : "$port\[$bit\]"}]
-    if {$kind eq "launch"} {
-        set pin drive_$name/Y
-        lassign [at_driver $pin max] setup compared_setup setup_wire clock
-        lassign [at_driver $pin min] hold compared_hold hold_wire
-        set row [list input $port $setup $hold $compared_setup $compared_hold [expr {max($setup_wire, $hold_wire)}]]
-    } else {
-        set pin $cell/D
-        set row [list output $port [value $pin slack_max] [value $pin slack_min] \
-            [value $pin slack_max] [late_hold $pin] 0.0]
-        set clock ""
+proc port_rows {} {
+    set rows {}
+    foreach cell [lsort -dictionary [lmap cell [get_cells {launch_* capture_*}] {get_full_name $cell}]] {
+        if {![regexp {^(launch|capture)_(.*?)(?:_(\d+))?$} $cell -> kind port bit]} continue
+        set name [string range $cell [string first _ $cell]+1 end]
+        set port [expr {$bit eq "" ? $port : "$port\[$bit\]"}]
+        if {$kind eq "launch"} {
+            set pin drive_$name/Y
+            lassign [at_driver $pin max] setup compared_setup setup_wire clock
+            lassign [at_driver $pin min] hold compared_hold hold_wire
+            set row [list input $port $setup $hold $compared_setup $compared_hold [expr {max($setup_wire, $hold_wire)}]]
+        } else {
+            set pin $cell/D
+            set row [list output $port [value $pin slack_max] [value $pin slack_min] \
+                [value $pin slack_max] [late_hold $pin] 0.0]
+            set clock ""
+        }
+        lappend rows [concat [lrange $row 0 1] [lmap item [lrange $row 2 end] {ps $item}] [list $clock]]
     }
-    lappend rows [concat [lrange $row 0 1] [lmap item [lrange $row 2 end] {ps $item}] [list $clock]]
+    return $rows
 }
-set csv [open $table w]
-puts $csv "# kind,port,setup_ps,hold_ps,compared_setup_ps,compared_hold_ps,port_wire_ps,capture_clock"
-foreach clock [array names latency] {
-    puts $csv "latency,$clock,$latency($clock)"
+proc write_table {file rows} {
+    set csv [open $file w]
+    puts $csv "# kind,port,setup_ps,hold_ps,compared_setup_ps,compared_hold_ps,port_wire_ps,capture_clock"
+    foreach clock [array names ::latency] {
+        puts $csv "latency,$clock,$::latency($clock)"
+    }
+    foreach row $rows {
+        puts $csv [join $row ,]
+    }
+    close $csv
 }
-foreach row $rows {
-    puts $csv [join $row ,]
-}
-close $csv
+set rows [port_rows]
+write_table $table $rows
 
 set timed 0
 foreach row $rows {
@@ -301,7 +316,54 @@ if {$timed == 0} {
     fail "no port of the block is timed in $role $mode at $corner"
 }
 if {$role eq "flat"} {
-    puts "PASS check_views flat $mode $corner: table $table"
+    # flat timing with sign-off's derates
+    # The derates are taken from the block's constraints and set on the block alone. The outside
+    # registers, drivers and clock buffers keep 1.0, because their delays are the assigned budgets
+    # and latencies, which a derate would scale too. The outside registers stay at the mean arrival
+    # without derates, which is the mean of the early and the late arrival that sign-off uses.
+    set derates 0
+    foreach line [split [read [open $::env(CHECK_DERATES)]] "\n"] {
+        if {[regexp {^\s*set_timing_derate\s} $line]} {
+            eval $line
+            puts "derate: [string trim $line]"
+            incr derates
+        }
+    }
+    if {$derates == 0} {
+        fail "$::env(CHECK_DERATES) sets no derate"
+    }
+    set outside [get_cells {launch_* drive_* capture_* core_* pclk_*}]
+    foreach side {-early -late} {
+        set_timing_derate $side -cell_delay 1.0 $outside
+    }
+    set derated_rows {}
+    foreach row $rows derated [port_rows] {
+        if {[lindex $derated 1] ne [lindex $row 1]} {
+            fail "the derated ports are not in the order of the others at [lindex $row 1]"
+        }
+        # The late-arc hold of an output is the derated hold with the late less early arrival of
+        # underated timing added, so that it differs from the view by the derate alone.
+        if {[lindex $row 0] eq "output"} {
+            if {"untimed" in [list [lindex $derated 3] [lindex $row 3] [lindex $row 5]]} {
+                lset derated 5 untimed
+            } else {
+                lset derated 5 [ps [expr {[lindex $derated 3] + [lindex $row 5] - [lindex $row 3]}]]
+            }
+        }
+        lappend derated_rows $derated
+    }
+    write_table $::env(CHECK_DERATED_TABLE) $derated_rows
+    set timed 0
+    foreach row $derated_rows {
+        if {[lindex $row 2] ne "untimed"} {
+            incr timed
+        }
+    }
+    puts "FIGURE ports_timed_derated_${mode}_$corner $timed of [llength $derated_rows]"
+    if {$timed != [llength [lsearch -all -index 2 -not $rows untimed]]} {
+        fail "derated flat timing times $timed ports, against [llength [lsearch -all -index 2 -not $rows untimed]] without derates"
+    }
+    puts "PASS check_views flat $mode $corner: tables $table and $::env(CHECK_DERATED_TABLE)"
     exit 0
 }
 
@@ -372,15 +434,107 @@ puts "FIGURE ports_against_inner_clocks_${mode}_$corner [llength $inside]"
 if {[llength $inside] > 0} {
     puts "timed against a clock generated inside the block, which the view cannot carry: [join $inside {, }]"
 }
+
+# margin of the port budget table
+# The view carries no derate, so the top adds the table's margin to every port check that it
+# reads through the view. Each row's margin must cover the view less derated flat timing at every
+# port of the row, for setup and hold of the inputs and the late and early clock-to-output.
+set budgets {}
+foreach line [split [read [open $::env(CHECK_BUDGETS)]] "\n"] {
+    if {[regexp {^((?:``[^`]+``(?:, )?)+)\s+[0-9.]+(?: ps| ns|%)\s+[0-9.]+(?: ps| ns|%)\s+\w+\s+([0-9.]+) ps\s*$} \
+        $line -> names margin]} {
+        lappend budgets [list [lmap {match name} [regexp -all -inline {``([^`]+)``} $names] {set name}] $margin]
+    }
+}
+if {[llength $budgets] == 0} {
+    fail "no port budget table with a margin column found in $::env(CHECK_BUDGETS)"
+}
+proc budget_row {port} {
+    set index 0
+    foreach budget $::budgets {
+        foreach name [lindex $budget 0] {
+            if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base high low]} {
+                if {[regexp {^(\w+)\[(\d+)\]$} $port -> port_base bit] && $port_base eq $base &&
+                    $bit >= min($high, $low) && $bit <= max($high, $low)} {
+                    return $index
+                }
+            } elseif {[string match [string map {[ {\[} ] {\]}} $name] $port]} {
+                return $index
+            }
+        }
+        incr index
+    }
+    return -1
+}
+set over_margin {}
+array set margin_worst {}
+array set kind_worst {}
+foreach row $rows {
+    lassign $row kind port - - view_setup view_hold
+    if {![info exists derated_slack($port)]} {
+        lappend over_margin "$port is in the view's top but not in the derated table"
+        continue
+    }
+    lassign $derated_slack($port) - - derated_setup derated_hold
+    set index [budget_row $port]
+    foreach check {setup hold} view [list $view_setup $view_hold] derated [list $derated_setup $derated_hold] {
+        if {$view eq "untimed" || $derated eq "untimed"} continue
+        if {$index < 0} {
+            lappend over_margin "$port has no row in the port budget table"
+            break
+        }
+        set margin [expr {$view - $derated}]
+        if {![info exists margin_worst($index,$check)] || $margin > [lindex $margin_worst($index,$check) 0]} {
+            set margin_worst($index,$check) [list $margin $port]
+        }
+        if {![info exists kind_worst($kind,$check)] || $margin > [lindex $kind_worst($kind,$check) 0]} {
+            set kind_worst($kind,$check) [list $margin $port]
+        }
+        set allowed [lindex $budgets $index 1]
+        if {$margin > $allowed} {
+            lappend over_margin [format "%s %s at %s: view %.2f, derated flat %.2f, %+.2f ps against a margin of %s ps" \
+                $kind $check $port $view $derated $margin $allowed]
+        }
+    }
+}
+puts "view less derated flat timing, worst port of each row of the port budget table"
+puts [format "%-20s %-6s %9s %-16s %9s" row check "view ps" port "margin"]
+set index 0
+foreach budget $budgets {
+    set label [string trim [regsub -all {\W+} [lindex $budget 0 0] _] _]
+    foreach check {setup hold} {
+        if {![info exists margin_worst($index,$check)]} {
+            lappend over_margin "the row of [lindex $budget 0 0] has no $check check in $mode at $corner"
+            continue
+        }
+        lassign $margin_worst($index,$check) margin port
+        puts [format "%-20s %-6s %+9.2f %-16s %6s ps" $label $check $margin $port [lindex $budget 1]]
+        puts [format "FIGURE derate_margin_%s_%s_%s_%s_ps %.2f" $label $check $mode $corner $margin]
+    }
+    incr index
+}
+foreach key [lsort [array names kind_worst]] {
+    lassign [split $key ,] kind check
+    lassign $kind_worst($key) margin port
+    puts [format "FIGURE derate_margin_%s_%s_%s_%s_ps %.2f (%s)" $kind $check $mode $corner $margin $port]
+}
+
 puts "FIGURE port_checks_compared_${mode}_$corner $compared"
 puts "FIGURE port_checks_over_tolerance_${mode}_$corner [llength $failures]"
+puts "FIGURE port_checks_over_margin_${mode}_$corner [llength $over_margin]"
 if {$compared == 0} {
     fail "no port check of the view could be compared in $mode at $corner"
 }
-if {[llength $failures] > 0} {
-    foreach failure [lrange $failures 0 9] {
-        puts "  $failure"
-    }
-    fail "[llength $failures] port checks of the view differ from flat timing by more than $tolerance_ps ps and a fifth of the port net's wire delay in $mode at $corner"
+foreach failure [concat [lrange $failures 0 9] [lrange $over_margin 0 9]] {
+    puts "  $failure"
 }
-puts "PASS check_views $mode $corner: $compared port checks within $tolerance_ps ps and a fifth of the port net's wire delay of flat timing"
+if {[llength $failures] > 0} {
+    puts "FAIL check_views: [llength $failures] port checks of the view differ from flat timing by more than $tolerance_ps ps and a fifth of the port net's wire delay in $mode at $corner"
+}
+if {[llength $over_margin] > 0} {
+    puts "FAIL check_views: [llength $over_margin] port checks of the view exceed the derate margin of the port budget table against derated flat timing in $mode at $corner"
+}
+if {[llength $failures] > 0 || [llength $over_margin] > 0} {
+    exit 1
+}
+puts "PASS check_views $mode $corner: $compared port checks within $tolerance_ps ps and a fifth of the port net's wire delay of flat timing, and within the margin of derated flat timing"

@@ -73,6 +73,10 @@ if {[llength $unclocked] > 0} {
     fail "[llength $unclocked] register clock pins have no clock edge in $mode at $corner, such as [lrange $unclocked 0 2]"
 }
 
+# write_timing_model sets the SDC's derates aside and writes the same view with or without them.
+# They are taken off before it, so that the view does not change with the tool, and the block's
+# own variation is given as the margin column of the port budget table.
+unset_timing_derate
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $::env(VIEW_LIB)
 
 # arcs in the view
