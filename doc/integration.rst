@@ -39,7 +39,10 @@ ASAP7 has one set of rules, so the three files agree but for their header.
 Each timing view is written by ``write_timing_model`` in a session with its own corner's libraries alone, from the block's SDC of its mode with two changes that are made by script: the clock ports have no driving cell and the outputs no load.
 ``write_timing_model`` counts a clock port's driving cell into every arc and the outputs' load into every clock-to-output arc, and in run r08 the 10 fF load alone added 29 ps to the clock-to-output arcs at SS.
 The data inputs are characterized at the transition that the SDC's driving cell (``BUFx2_ASAP7_75t_R``) gives into each pin's own load, without the driver's delay, which the top counts itself.
-The views carry no derate.
+The views carry no derate, because ``write_timing_model`` sets the session's derates aside and writes the same view with or without them.
+In the views run of release 1.0.1 on the database of run r15, ``make views-derate`` (``tests/cases/views/write_derated_views.tcl``) wrote the functional view at SS three times in one session: with the block's derates, with none and with 0.5 early and 1.5 late.
+The three files differ only in their library name, and each gives ``apb_pwdata[0]`` a setup time of 105.8 ps (rise) and 103.4 ps (fall) and a hold time of -44.8 ps and -39.9 ps, while the session's own hold slack from that input was 163.3 ps without derates, 140.9 ps with the block's and -61.3 ps with the wide ones.
+``scripts/write_timing_model.tcl`` therefore takes the derates off before it writes a view, and the block's on-chip variation is given instead as the margin column of the port budget table.
 In the sequential libraries the views are written with, the clock gates' CLK to GCLK fall arc has its ``when`` condition removed, because OpenSTA passes no clock edge through a gate whose ENA or SE is held at 1, and in shift mode ``test_mode`` holds SE.
 
 The hand-off SDC files are the project's constraints as sign-off reads them.
@@ -109,21 +112,26 @@ A status read waits a few pclk cycles for the snapshot from core, and a write to
 Port budgets
 ------------
 
-=========================================  ======  ======  ==========
-Ports                                      Input   Output  Clock
-=========================================  ======  ======  ==========
-``re_a_*``, ``re_b_*``, ``rst_core_n``     360 ps  360 ps  core
-``wl_*``                                   450 ps  450 ps  core
-``dq_*``                                   410 ps  410 ps  core
-``apb_*``                                  4 ns    4 ns    pclk
-``scan_in``, ``scan_out`` 0 to 14          30%     30%     core
-``scan_in[15]``, ``scan_out[15]``          30%     30%     pclk
-=========================================  ======  ======  ==========
+====================================================  ======  ======  =====  ======
+Ports                                                 Input   Output  Clock  Margin
+====================================================  ======  ======  =====  ======
+``re_a_*``, ``re_b_*``, ``rst_core_n``                360 ps  360 ps  core   26 ps
+``wl_*``                                              450 ps  450 ps  core   28 ps
+``dq_*``                                              410 ps  410 ps  core   33 ps
+``apb_*``                                             4 ns    4 ns    pclk   46 ps
+``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``    30%     30%     core   29 ps
+``scan_in[15]``, ``scan_out[15]``                     30%     30%     pclk   16 ps
+====================================================  ======  ======  =====  ======
 
 An input budget counts from the mean clock arrival to the signal at the pin, before the delay that the pin's own load adds to the outside driver, which the constraints take as ``BUFx2_ASAP7_75t_R``.
 An output budget is the time that the outside path takes before the capturing register's edge, with 10 fF on the pin.
 Every minimum delay is 0 ps, so the top's registers must be clocked at the mean arrival of the block's registers (see Clocks) for the budgets to hold.
 In shift mode every core-side port has 30% of the 10 ns scan period.
+
+The margin stands in for the block's on-chip variation, which the views do not carry.
+The top adds it to the setup and the hold time of every input that it times through a view, and at every output it adds it to the clock-to-output time for setup and takes it off for hold.
+Each margin covers the largest amount by which a port of its row reads better through the view than in flat timing with the block's derates (5% on cells and nets, 10% on the macros), over setup and hold at SS and FF in both modes, rounded up to the next ps.
+The views run of release 1.0.1 on the database of run r15 measured them (see Timing views against flat timing).
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,6 +139,8 @@ Timing views against flat timing
 ``make check-views`` times the top in tests/cases/views/ twice at SS and at FF in both modes: once with the block as its view, and once flat, with the block's netlist and its SPEF, the outside pins stitched onto the block's port nodes.
 The top holds a launching register and a ``BUFx2_ASAP7_75t_R`` at every input and a capturing register at every output, clocked at the block's mean arrival as flat timing measures it from an ideal edge at the pin (in functional mode core 287.6 ps at SS and 206.1 ps at FF, pclk 136.5 ps and 95.2 ps), with the budgets above set as the registers' clock-to-output and setup times.
 Both sides are timed without derates, since the views carry none.
+The flat top is then timed a second time with the derates of the block's constraints, set on the block's cells and nets alone, because the outside registers, drivers and clock buffers carry the assigned budgets and latencies.
+The outside registers stay at the mean arrival without derates, which is also the mean of the early and the late arrival with them.
 
 Setup and hold are compared at every port, at an input as referred to the output of the outside driver, and at an output for hold against flat timing with the late clock-to-output, which is the one arc that the view carries.
 The tolerance is 3 ps for the slew of the driver, plus a fifth of the wire delay of the port's net inside the block.
@@ -161,6 +171,23 @@ The check rejects views written the wrong way (functional mode, FF, run r15):
      - 1,048 of 1,056: clock-to-output 19.2 to 26.5 ps late at the core ports and 17.7 to 19.7 ps at APB, inputs 4.7 to 14.4 ps off
    * - With the slow and the fast corner in one session
      - 525 of 1,056: the clock-to-output arcs take the slow corner's arrival, 118.2 to 210.8 ps late, and 161 input setup checks are 3.1 to 4.5 ps off
+
+Against derated flat timing, the views run of release 1.0.1 on the database of run r15 measured the following worst ports, view less flat, and the check holds every port to the margin of its row:
+
+============  =======================  ========================  ======================  ======================
+Mode, corner  Input setup              Input hold                Output, late            Output, early
+============  =======================  ========================  ======================  ======================
+func, SS      45.2 (``apb_paddr[3]``)  25.0 (``re_b_data[56]``)  26.4 (``dq_valid``)     24.6 (``dq_tag[2]``)
+func, FF      28.4 (``apb_paddr[3]``)  15.8 (``re_b_data[56]``)  15.8 (``dq_valid``)     15.0 (``dq_valid``)
+shift, SS     45.2 (``apb_paddr[3]``)  25.0 (``re_b_data[56]``)  27.1 (``scan_out[3]``)  25.0 (``scan_out[3]``)
+shift, FF     28.4 (``apb_paddr[3]``)  16.5 (``scan_en``)        17.4 (``scan_out[3]``)  15.9 (``scan_out[3]``)
+============  =======================  ========================  ======================  ======================
+
+Times are in ps.
+At an output the margin is taken on the late clock-to-output for setup and on the early one for hold.
+The difference between the late and the early arc, which the view cannot express, is left out of it and given below.
+At ``apb_pwdata[0]`` at SS, for example, the view reads setup 23.5 ps and hold 11.9 ps better than derated flat timing.
+With a margin column of 0 ps the check fails all 1,056 port checks of the functional view at SS, while the same view stays within its tolerance of flat timing without derates.
 
 A pin moved off its edge is rejected too: with ``re_a_data[0]`` moved to the east edge, ``scripts/report_pins.tcl`` finds it at 0.500 of that edge and fails.
 
@@ -262,7 +289,7 @@ Known limits
 ------------
 
 - Sign-off's DRC ran its deck on 120 of the die's 600 windows, and its LVS traced metal and vias to the cells' pins without extracting devices, because ASAP7 has no LVS deck. Both took the macros as their LEF pins. Fanout was not checked, since neither Liberty nor the SDC limits it.
-- The views carry no derate. The top's cell derate scales their clock-to-output arcs but not their setup and hold values, so the block's own on-chip variation is missing from the input checks.
+- The views carry no derate, since ``write_timing_model`` sets derates aside. The top adds the margin column of the port budget table instead, which was measured against a view timed without derates and covers SS and FF only.
 - The views hold no arc to a clock generated inside the block (carA, carB).
 - The SRAMs have a typical view only. The insertion at the macro clock pins and the power and drop figures are estimates, and so is sign-off's worst hold path (+6.6 ps at FF), which ends at a data pin of ``u_bank_ctrl.u_bank_0``. No data path from an input or to an output ends or starts at a macro pin, so the timing views do not rest on the macros' view.
 - The drop figures assume ideal sources on the block's M9 pins.
