@@ -2,10 +2,44 @@ include = "signoff/kahala_demap.limits.toml"
 design = "build/eco/llr_rounding/src/design.json"
 patience = 3
 
+# The patched synthesis is release 1.0's netlist with the changed registers' cones of the patched
+# RTL's synthesis, as eco/llr_rounding/cones.py writes it. The patched RTL's own synthesis differs
+# from release 1.0's netlist at registers outside the demappers wherever the RTL leaves a value
+# free, so it cannot serve the register-by-register comparison; rtl compares the layout with the
+# patched RTL itself.
 [files]
-synth = "build/eco/llr_rounding/results/1_2_yosys.v"
-odb = "build/eco/llr_rounding/results/6_final.odb"
-gds = "build/eco/llr_rounding/results/6_final.gds"
+synth = "build/eco/llr_rounding/patch/1_2_yosys_patched.v"
+odb = "build/eco/llr_rounding/flow/results/asap7/kahala_demap/base/6_final.odb"
+gds = "build/eco/llr_rounding/flow/results/asap7/kahala_demap/base/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/kahala_demap/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = ["u_demapper_a.*", "u_demapper_b.*"]
+reason = "the patch replaces the LLR rounding logic of both demappers: its cells carry the demapper's prefix, and the gates that only the old rounding used are removed"
+
+# The patch's own targets, from its synthesized size: 2,672 gates to build in the database and
+# 242 dead gates to remove, with room for the repair's swaps, and the nets that the new gates and
+# the moved register pins touch (3,838).
+[[goal]]
+figure = "cells_added"
+max = 3000
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "cells_resized"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4500
 
 [[macro]]
 name = "fakeram_256x128"

@@ -38,3 +38,6 @@ $(ECO_LLR_SOURCE)/design.json: $(ECO_LLR_WORK)/source.sum
 	jq --arg copy $(ECO_LLR_SOURCE) '$(ECO_LLR_PATHS)' $(ECO_LLR_SOURCE).new/design.json > $(ECO_LLR_SOURCE).new/design.json.tmp
 	mv $(ECO_LLR_SOURCE).new/design.json.tmp $(ECO_LLR_SOURCE).new/design.json
 	mv $(ECO_LLR_SOURCE).new $(ECO_LLR_SOURCE)
+
+
+include $(ECO_LLR)/database.mk

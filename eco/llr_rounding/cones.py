@@ -1,0 +1,522 @@
+#!/usr/bin/env python3
+"""Functional patch of a synthesized netlist against the frozen one.
+
+Registers keep their names through synthesis, gates do not, and the two netlists' gates differ
+far from any change. Each register's input cones are therefore compared by value, back to register
+outputs, macro outputs and input ports, on 4,096 random patterns that depend only on those inputs'
+names. A cone that differs on no pattern is taken as unchanged; the equivalence check of the
+sign-off proves the patched database against the new netlist. The cones of the registers that differ are written as a
+Tcl list for eco/llr_rounding/patch.tcl, which builds them in the frozen database.
+
+usage: cones.py OLD.v NEW.v FINAL.v REGISTERS OUT.tcl OUT.v REPORT.txt LIBERTY...
+"""
+import collections
+import gzip
+import hashlib
+import random
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|fakeram)")
+STRENGTH = re.compile(r"(x\d+(p\d+)?f?)?_ASAP7_75t_(SL|L|R)$")
+
+
+def output_pins(liberty_files):
+    """output pins of every cell, each with its function where Liberty gives one"""
+    outputs = collections.defaultdict(dict)
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as file:
+            cell = pin = None
+            output = False
+            for line in file:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^\"\s)]+)", line)
+                if match:
+                    cell, pin, output = match.group(1), None, False
+                    continue
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([^\"\s)]+)", line)
+                if match:
+                    pin, output = match.group(1), False
+                    continue
+                if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+                    outputs[cell].setdefault(pin, None)
+                    output = True
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if cell and pin and output and match:
+                    outputs[cell][pin] = match.group(1)
+    if not outputs:
+        sys.exit("cones.py: no output pins read from the Liberty files")
+    return outputs
+
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+
+def compile_function(text):
+    """a Liberty function as a Python function of a dict of pin values"""
+    if not re.fullmatch(r"[A-Za-z0-9_!*+() ]+", text):
+        sys.exit(f"cones.py: cannot read the Liberty function {text!r}")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"pins['\1']", text)
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    return eval(f"lambda pins: ({expression}) & MASK", {"MASK": MASK})
+
+
+def leaf_value(leaf):
+    """random patterns of a cone input, the same for its name in every netlist
+
+    In the upper half of the patterns each bus holds a sign-extended number of random width, so
+    that arithmetic cones see small values as often as large ones and do not always saturate.
+    """
+    if leaf[0] == "constant":
+        return MASK if leaf[1].endswith("1") else 0
+    name = leaf[1]
+    bit = re.search(r"\[(\d+)\][^\[]*$", name)
+    bus = re.sub(r"\[\d+\][^\[]*$", "", name)
+    own = random.Random(hashlib.sha256(repr(leaf).encode()).digest()).getrandbits(WIDTH)
+    if bit is None:
+        return own
+    shared = random.Random(hashlib.sha256(("bus " + bus).encode()).digest())
+    half = WIDTH // 2
+    signs = shared.getrandbits(half) << half
+    extended = 0
+    for pattern in range(half, WIDTH):
+        if int(bit.group(1)) > shared.randrange(40):
+            extended |= 1 << pattern
+    return (signs & extended) | (own & ~extended & MASK)
+
+
+def net_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        return token[1:].strip()
+    return token
+
+
+def read_netlist(path):
+    cells = {}
+    inputs = set()
+    text = open(path).read()
+    module = re.search(r"\bmodule\s+(\S+)\s*\(", text)
+    if not module:
+        sys.exit(f"cones.py: no module in {path}")
+    for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s*)?(\S+?)\s*;", text, re.M):
+        name = net_name(match.group(3))
+        if match.group(1) is None:
+            inputs.add(name)
+        else:
+            high, low = int(match.group(1)), int(match.group(2))
+            for bit in range(min(high, low), max(high, low) + 1):
+                inputs.add(f"{name}[{bit}]")
+    cell_re = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    pin_re = re.compile(r"\.(\w+)\(([^()]*)\)")
+    for match in cell_re.finditer(text):
+        kind, name, body = match.group(1), net_name(match.group(2)), match.group(3)
+        if kind in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, net in pin_re.findall(body):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [net_name(bit) for bit in net.strip("{} ").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = bit
+            elif net:
+                pins[pin] = net_name(net)
+        cells[name] = (kind, pins)
+    if not cells:
+        sys.exit(f"cones.py: no cells read from {path}")
+    return cells, inputs
+
+
+class Netlist:
+    def __init__(self, path, outputs, held=None):
+        self.cells, self.inputs = read_netlist(path)
+        self.held = held or {}
+        self.outputs = outputs
+        self.driver = {}
+        for name, (kind, pins) in self.cells.items():
+            if kind not in outputs:
+                sys.exit(f"cones.py: cell {kind} of {name} is not in the Liberty files")
+            for pin, net in pins.items():
+                if self.is_output(kind, pin):
+                    if net in self.driver:
+                        sys.exit(f"cones.py: net {net} has two drivers in {path}")
+                    self.driver[net] = (name, pin)
+        self.outputs = outputs
+        self.values = {}
+        self.functions = {}
+
+    def is_output(self, kind, pin):
+        return re.sub(r"\[\d+\]$", "", pin) in self.outputs[kind]
+
+    def leaf(self, net):
+        """the cone's input that a net is, or None for a net driven by a gate"""
+        if re.fullmatch(r"\d+'[bh][01]", net):
+            return ("constant", net)
+        if net in self.driver:
+            name, pin = self.driver[net]
+            if SEQUENTIAL.match(self.cells[name][0]):
+                return ("register", name, pin)
+            return None
+        if net in self.held:
+            return ("constant", f"1'b{self.held[net]}")
+        if net in self.inputs:
+            return ("port", net)
+        return ("undriven", net)
+
+    def value(self, net):
+        """the net's value on every pattern, with register outputs and inputs as random patterns"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.values[current] = leaf_value(leaf)
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            kind, pins = self.cells[name]
+            fanin = {p: n for p, n in pins.items() if not self.is_output(kind, p)}
+            missing = [n for n in fanin.values() if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            key = (kind, pin)
+            if key not in self.functions:
+                text = self.outputs[kind].get(pin)
+                if text is None:
+                    sys.exit(f"cones.py: {kind} has no function on {pin}")
+                self.functions[key] = compile_function(text)
+            self.values[current] = self.functions[key]({p: self.values[n] for p, n in fanin.items()})
+            stack.pop()
+        return self.values[net]
+
+    def gate_keys(self):
+        """each clock gate that synthesis numbered, by the registers that it clocks"""
+        loads = collections.defaultdict(list)
+        for name, (kind, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if not self.is_output(kind, pin):
+                    loads[net].append(name)
+        keys = {}
+        for name, (kind, pins) in self.cells.items():
+            if kind.startswith("ICG") and re.fullmatch(r"_\d+_", name):
+                keys[name] = tuple(sorted(load for load in loads[pins["GCLK"]]))
+        return keys
+
+    def rename(self, names):
+        self.cells = {names.get(name, name): cell for name, cell in self.cells.items()}
+        self.driver = {net: (names.get(name, name), pin) for net, (name, pin) in self.driver.items()}
+
+    def registers(self):
+        return sorted(name for name, (kind, _) in self.cells.items() if SEQUENTIAL.match(kind))
+
+    def cone(self, nets, matched=None):
+        """gates behind the nets, back to the leaves or to nets that another netlist already has"""
+        matched = matched or {}
+        gates = []
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if self.leaf(net) is not None or net in matched:
+                continue
+            name, _ = self.driver[net]
+            if name in seen:
+                continue
+            seen.add(name)
+            gates.append(name)
+            kind, pins = self.cells[name]
+            stack.extend(n for p, n in pins.items() if not self.is_output(kind, p))
+        return gates
+
+
+def matches(new, target, nets, preferred):
+    """nets of the new netlist's cones that a net of the target netlist computes on every pattern
+
+    Values that are nearly constant on the patterns are not matched, since a rare difference could
+    hide there. Where several target nets carry a value, a name that the frozen synthesis had
+    (preferred) is taken, so that a repair buffer's output is not.
+    """
+    by_value = {}
+    for net, (name, pin) in target.driver.items():
+        if SEQUENTIAL.match(target.cells[name][0]):
+            continue
+        value = target.value(net)
+        ones = bin(value).count("1")
+        if ones < 64 or ones > WIDTH - 64:
+            continue
+        if value not in by_value or (net in preferred and by_value[value] not in preferred):
+            by_value[value] = net
+    found = {}
+    stack = list(nets)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or new.leaf(net) is not None:
+            continue
+        seen.add(net)
+        value = new.value(net)
+        if value in by_value:
+            found[net] = by_value[value]
+            continue
+        name, _ = new.driver[net]
+        kind, pins = new.cells[name]
+        stack.extend(n for p, n in pins.items() if not new.is_output(kind, p))
+    return found
+
+
+def unit_of(name):
+    return name.split(".", 1)[0] if "." in name else "top"
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    if len(sys.argv) < 9:
+        sys.exit(__doc__)
+    old_path, new_path, final_path, list_path, tcl_path, synth_path, report_path = sys.argv[1:8]
+    outputs = output_pins(sys.argv[8:])
+    old = Netlist(old_path, outputs)
+    new = Netlist(new_path, outputs)
+    # the database's netlist in functional mode
+    final = Netlist(final_path, outputs, held={"scan_en": 0, "test_mode": 0})
+
+    # Clock gates that synthesis numbered are matched by the registers they clock.
+    old_keys = {key: name for name, key in old.gate_keys().items()}
+    new_names = {}
+    for name, key in new.gate_keys().items():
+        if key not in old_keys:
+            sys.exit(f"cones.py: the clock gate {name} of the new netlist clocks {key[:3]}..., "
+                     f"which no clock gate of the frozen netlist does")
+        new_names[name] = old_keys[key]
+    new.rename(new_names)
+
+    # registers that must match by name
+    old_registers, new_registers = set(old.registers()), set(new.registers())
+    if old_registers != new_registers:
+        only_old = sorted(old_registers - new_registers)[:10]
+        only_new = sorted(new_registers - old_registers)[:10]
+        sys.exit(f"cones.py: register names differ: only in the frozen netlist {only_old}, "
+                 f"only in the new one {only_new}")
+
+    # the patch's registers, each line naming one bit under all its names
+    cells_by_signal = {}
+    for name in new_registers:
+        cells_by_signal.setdefault(re.sub(r"\$[^$\[\]]*$", "", name), []).append(name)
+    patch = []
+    for line in open(list_path):
+        found = [cell for alias in line.split() for cell in cells_by_signal.get(alias, [])]
+        if len(found) != 1:
+            sys.exit(f"cones.py: {line.strip()} names {len(found)} registers of the new netlist")
+        patch.append(found[0])
+    if not patch:
+        sys.exit(f"cones.py: no register listed in {list_path}")
+
+    # Next states compared register by register. A register behind a clock gate takes D when the
+    # gate's enable is high and keeps its value otherwise, and synthesis may move logic between the
+    # enable and D, so the enable and D are folded into one next state.
+    def next_state(netlist, name):
+        kind, pins = netlist.cells[name]
+        if "D" not in pins:
+            return (tuple(netlist.value(pins[p]) for p in sorted(pins) if not netlist.is_output(kind, p)), MASK)
+        data = netlist.value(pins["D"])
+        enable = MASK
+        clock = netlist.leaf(pins["CLK"])
+        while clock is not None and clock[0] == "register" and netlist.cells[clock[1]][0].startswith("ICG"):
+            gate_pins = netlist.cells[clock[1]][1]
+            enable &= netlist.value(gate_pins["ENA"]) | netlist.value(gate_pins["SE"])
+            clock = netlist.leaf(gate_pins["CLK"])
+        held = MASK ^ netlist.value(pins["QN"]) if "QN" in pins else netlist.value(pins["Q"])
+        return ((enable & data) | (MASK ^ enable) & held, enable)
+
+    differing = []
+    for name in sorted(new_registers):
+        old_kind = old.cells[name][0]
+        new_kind = new.cells[name][0]
+        if STRENGTH.sub("", old_kind) != STRENGTH.sub("", new_kind):
+            sys.exit(f"cones.py: register {name} is {old_kind} in the frozen netlist and {new_kind} in the new one")
+        if new_kind.startswith("ICG"):
+            continue
+        old_state, new_state = next_state(old, name), next_state(new, name)
+        if old_state[0] != new_state[0]:
+            differing.append(name)
+        if name in patch and old_state[1] != new_state[1]:
+            sys.exit(f"cones.py: the clock gate enable of {name} differs; the patch only replaces D cones")
+    for name in patch:
+        if "D" not in new.cells[name][1]:
+            sys.exit(f"cones.py: {name} has no D pin")
+
+    # The new cones stop where the database, or the frozen netlist for the patched synthesis, already
+    # computes a value, so that only the changed logic is built again.
+    roots = [new.cells[name][1]["D"] for name in patch]
+    preferred = set(old.driver)
+    database_matched = matches(new, final, roots, preferred)
+    synthesis_matched = matches(new, old, roots, preferred)
+    gates = new.cone(roots, database_matched)
+    synthesis_gates = new.cone(roots, synthesis_matched)
+    full_cone = new.cone(roots)
+    kinds = collections.Counter(new.cells[g][0] for g in gates)
+    with open(report_path, "w") as report:
+        report.write(f"registers compared: {len(new_registers)}\n")
+        report.write(f"registers patched: {len(patch)}\n")
+        for unit, count in sorted(collections.Counter(unit_of(n) for n in patch).items()):
+            report.write(f"  {unit}: {count}\n")
+        report.write(f"patched registers whose next state differs on the patterns: "
+                     f"{len(set(patch) & set(differing))}\n")
+        outside = [n for n in differing if n not in patch]
+        report.write(f"registers outside the patch whose next state differs on the patterns: {len(outside)}\n")
+        for unit, count in sorted(collections.Counter(unit_of(n) for n in outside).items()):
+            report.write(f"  {unit}: {count}\n")
+        report.write(f"gates in the patched registers' full cones: {len(full_cone)}\n")
+        report.write(f"gates to build in the database: {len(gates)}, behind {len(database_matched)} nets that it has\n")
+        report.write(f"gates to build in the frozen netlist: {len(synthesis_gates)}, behind "
+                     f"{len(synthesis_matched)} nets that it has\n")
+        for kind, count in kinds.most_common():
+            report.write(f"  {kind}: {count}\n")
+        for name in patch:
+            report.write(f"patched {name}\n")
+        for name in outside:
+            report.write(f"differs {name}\n")
+
+    # The gates are named in the unit of the first register they feed, so that every cell of the
+    # patch carries its unit's prefix.
+    owner = {}
+    for name in patch:
+        for gate in new.cone([new.cells[name][1]["D"]]):
+            owner.setdefault(gate, unit_of(name))
+    net_owner = {}
+    for gate in full_cone:
+        for pin, net in new.cells[gate][1].items():
+            net_owner.setdefault(net, owner[gate])
+
+    def new_cell_name(gate):
+        return f"{owner[gate]}.llr{gate.strip('_')}"
+
+    def new_net_name(net):
+        return f"{net_owner[net]}.llr_net{net.strip('_')}"
+
+    def leaf_of(net):
+        leaf = new.leaf(net)
+        if leaf is not None and leaf[0] not in ("register", "port"):
+            sys.exit(f"cones.py: a cone reads {leaf[0]} {leaf[1]}, which the patch cannot connect")
+        return leaf
+
+    def tcl_ref(net):
+        if net in database_matched:
+            return f"net {tcl_word(database_matched[net])}"
+        leaf = leaf_of(net)
+        if leaf is None:
+            return f"new {tcl_word(new_net_name(net))}"
+        if leaf[0] == "register":
+            return f"pin {tcl_word(leaf[1])} {leaf[2]}"
+        return f"port {tcl_word(leaf[1])}"
+
+    with open(tcl_path, "w") as tcl:
+        tcl.write(f"# written by eco/llr_rounding/cones.py from {new_path}\n")
+        tcl.write("set patch_gates {\n")
+        for gate in gates:
+            kind, pins = new.cells[gate]
+            connections = " ".join(f"{{{pin} {tcl_ref(net)}}}" for pin, net in sorted(pins.items()))
+            tcl.write(f"    {{{tcl_word(new_cell_name(gate))} {kind} {{{connections}}}}}\n")
+        tcl.write("}\n")
+        tcl.write("set patch_registers {\n")
+        for name in patch:
+            tcl.write(f"    {{{tcl_word(name)} {{{{D {tcl_ref(new.cells[name][1]['D'])}}}}}}}\n")
+        tcl.write("}\n")
+
+    write_patched_netlist(old, old_path, new, synthesis_gates, synthesis_matched, patch, synth_path,
+                          new_cell_name, new_net_name, leaf_of)
+    print(open(report_path).read().split("\npatched ", 1)[0].rstrip())
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+def write_patched_netlist(old, old_path, new, gates, matched, patch, synth_path, new_cell_name, new_net_name, leaf_of):
+    """the frozen netlist with the patch applied and its dead gates swept, as the patched database holds it"""
+    text = open(old_path).read()
+
+    def old_net(net):
+        if net in matched:
+            return verilog_name(matched[net])
+        leaf = leaf_of(net)
+        if leaf is None:
+            return verilog_name(new_net_name(net))
+        if leaf[0] == "register":
+            return verilog_name(old.cells[leaf[1]][1][leaf[2]])
+        return leaf[1]
+
+    # loads left once the patched registers' D pins move, then the gates that drive nothing
+    loads = collections.Counter()
+    for name, (kind, pins) in old.cells.items():
+        for pin, net in pins.items():
+            if not old.is_output(kind, pin) and not (name in patch and pin == "D"):
+                loads[net] += 1
+    outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\S+?)\s*;", text, re.M))
+    for line in re.findall(r"^\s*assign\s+(.*?);", text, re.M | re.S):
+        for token in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", line.split("=", 1)[1]):
+            loads[net_name(token)] += 1
+    dead = set()
+    work = [old.cells[name][1]["D"] for name in patch]
+    while work:
+        net = work.pop()
+        if loads[net] > 0 or net in outputs or net not in old.driver or old.leaf(net) is not None:
+            continue
+        name, _ = old.driver[net]
+        kind, pins = old.cells[name]
+        if name in dead or any(loads[n] > 0 for p, n in pins.items() if old.is_output(kind, p)):
+            continue
+        dead.add(name)
+        for pin, other in pins.items():
+            if not old.is_output(kind, pin):
+                loads[other] -= 1
+                work.append(other)
+
+    cell_re = re.compile(r"(^\s*\(\*[^\n]*\*\)\n)?^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\n", re.M | re.S)
+    pieces = []
+    position = 0
+    for match in cell_re.finditer(text):
+        name = net_name(match.group(3))
+        if match.group(2) in ("module", "input", "output", "wire", "assign") or name not in old.cells:
+            continue
+        if name in dead:
+            pieces.append(text[position:match.start()])
+            position = match.end()
+        elif name in patch:
+            d_net = old.cells[name][1]["D"]
+            replacement = f".D({old_net(new.cells[name][1]['D'])})"
+            body = re.sub(r"\.D\([^()]*\)", lambda _: replacement, match.group(0), count=1)
+            if body == match.group(0) and d_net:
+                sys.exit(f"cones.py: no D pin rewritten on {name}")
+            pieces.append(text[position:match.start()])
+            pieces.append(body)
+            position = match.end()
+    end = text.rindex("endmodule")
+    pieces.append(text[position:end])
+
+    added = []
+    nets = sorted({n for g in gates for n in new.cells[g][1].values() if leaf_of(n) is None and n not in matched})
+    added.extend(f"  wire {verilog_name(new_net_name(n))};\n" for n in nets)
+    for gate in gates:
+        kind, pins = new.cells[gate]
+        connections = ",\n".join(f"    .{pin}({old_net(net)})" for pin, net in sorted(pins.items()))
+        added.append(f"  {kind} {verilog_name(new_cell_name(gate))} (\n{connections}\n  );\n")
+    pieces.append("".join(added))
+    pieces.append(text[end:])
+    with open(synth_path, "w") as file:
+        file.write(f"// written by eco/llr_rounding/cones.py: {old_path} with the patched registers' cones of the new netlist\n")
+        file.write("".join(pieces))
+    print(f"patched netlist: {len(gates)} gates added, {len(dead)} removed")
+
+
+if __name__ == "__main__":
+    main()

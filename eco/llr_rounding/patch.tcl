@@ -1,0 +1,277 @@
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+set_thread_count $::env(NUM_CORES)
+set db [ord::get_db]
+set block [ord::get_db_block]
+source $::env(ECO_PATCH)
+
+remove_fillers
+
+# cells and nets of the frozen database
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [$net getITermCount]
+}
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Names in the database escape the brackets that the netlist's escaped names carry plainly.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 970 "the patch names $name, which the database does not hold"
+    }
+    return $inst
+}
+
+# the nets that the patch reads and writes
+set new_nets [dict create]
+proc patch_net {reference} {
+    lassign $reference kind name pin
+    switch $kind {
+        new {
+            if {![dict exists $::new_nets $name]} {
+                dict set ::new_nets $name [odb::dbNet_create $::block [db_name $name]]
+            }
+            return [dict get $::new_nets $name]
+        }
+        net {
+            set net [$::block findNet [db_name $name]]
+            if {$net eq "NULL"} {
+                set net [$::block findNet $name]
+            }
+            if {$net eq "NULL"} {
+                utl::error FLW 979 "the patch reads the net $name, which the database does not hold"
+            }
+            return $net
+        }
+        pin {
+            set iterm [[find_inst $name] findITerm $pin]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 971 "$name has no pin $pin"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $::block "[db_name $name]_$pin"]
+                $iterm connect $net
+            }
+            return $net
+        }
+        port {
+            set bterm [$::block findBTerm $name]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                utl::error FLW 972 "the patch reads the port $name, which the database does not have"
+            }
+            return [$bterm getNet]
+        }
+    }
+    utl::error FLW 973 "unknown reference $reference"
+}
+
+# new cones
+set added {}
+foreach gate $patch_gates {
+    lassign $gate name master_name connections
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 974 "no master $master_name for $name"
+    }
+    set inst [odb::dbInst_create $block $master [db_name $name]]
+    foreach connection $connections {
+        set pin [lindex $connection 0]
+        set reference [lrange $connection 1 end]
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 975 "$master_name has no pin $pin"
+        }
+        $iterm connect [patch_net $reference]
+    }
+    lappend added $inst
+}
+
+# the changed registers move to their new cones
+set released {}
+foreach register $patch_registers {
+    lassign $register name connections
+    set inst [find_inst $name]
+    foreach connection $connections {
+        set pin [lindex $connection 0]
+        set reference [lrange $connection 1 end]
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        if {$old ne "NULL"} {
+            lappend released $old
+        }
+        $iterm connect [patch_net $reference]
+    }
+}
+
+# dead gates
+# A gate whose every output has lost its loads is removed, and the nets that fed it are looked at
+# in turn. Registers, macros, clock gates and the cells on clock nets stay, whatever they drive.
+proc removable {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch]
+        || [regexp {^(DFF|SDF|DLL|DHL|ICG|TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[$net getBTermCount] > 0} {
+                return 0
+            }
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && [$load isInputSignal]} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+set removed {}
+set work $released
+while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    foreach inst $drivers {
+        if {![removable $inst]} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        lappend work {*}$inputs
+    }
+}
+set dead_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] == 0} {
+        odb::dbNet_destroy $net
+        incr dead_nets
+    }
+}
+utl::info FLW 976 "[llength $added] cells added, [llength $removed] removed, [llength $patch_registers]\
+    registers moved to their new cones, $dead_nets nets without pins removed"
+set list [open $::env(ECO_REMOVED) w]
+puts $list [join $removed \n]
+close $list
+
+# placement of the new cells
+# Each new cell starts at the mean of the placed cells that it connects to, gates that only meet
+# other new gates following in later passes, and the legaliser then moves only the new cells.
+set unplaced $added
+for {set pass 0} {$pass < 50 && [llength $unplaced]} {incr pass} {
+    set left {}
+    foreach inst $unplaced {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
+                    lassign [$neighbour getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                foreach pin [$bterm getBPins] {
+                    set box [$pin getBBox]
+                    incr sum_x [$box xMin]
+                    incr sum_y [$box yMin]
+                    incr count
+                }
+            }
+        }
+        if {$count == 0} {
+            lappend left $inst
+            continue
+        }
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced $left
+}
+if {[llength $unplaced]} {
+    utl::error FLW 977 "[llength $unplaced] new cells are connected to nothing placed"
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# wires of the changed nets
+set changed [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [$net getITermCount])} {
+        dict set changed $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+utl::info FLW 978 "[dict size $changed] nets changed, $destroyed wires removed"
+global_route -end_incremental
+
+write_db $::env(ECO_OUTPUT)
