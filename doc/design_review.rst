@@ -108,32 +108,32 @@ A finding whose test has not run yet says so in the last column.
      - Release 1.1 rounding at and beside the ties. The patched ``llr_of`` and ``scale_llr`` give x = 2,047 and -2,047 to 0, 2,048 and -2,048 to 1 and -1, 6,143 and -6,143 to 1 and -1, 6,144 and -6,144 to 2 and -2, and x = -1 to 0. Both agree with the rule, and release 1.0 gives 0, -1, 0, -1, 1, -2, 1, -2 and -1 for the same values. The case holds.
      - none, holds
      - None needed.
-     - Model self-test ``test_demap_rounding_and_saturation``. Bench run rounding (to be confirmed).
+     - Model self-test ``test_demap_rounding_and_saturation``. Bench run ``saturation`` of the patched sources, whose rounding slots carry these values and which fails on release 1.0's RTL.
    * - DR20
      - Release 1.1 rounding beside +127.5 and -127.5 LSB. For x = 522,239, 522,240 and 522,241 the quotient is 127, 128 and 128, and for the negated values it is -127, -128 and -128. The saturation gives +127 and -127 in every case, so -522,240 never reaches -128. The case holds.
      - none, holds
      - None needed.
-     - Model self-test ``test_demap_rounding_and_saturation``. Bench run saturation (to be confirmed).
+     - Model self-test ``test_demap_rounding_and_saturation``. Bench run ``saturation`` of the patched sources (x = 522,238, 522,240 and 522,241 and their negations).
    * - DR21
      - Width of the rounding sum. The 33-bit sum x + 2047 + ~x[32] wraps only for x at or above 2^32 - 2,048, where it gives -127 instead of +127. The largest term is 32,767 x 65,535 = 2,147,385,345 and the smallest is -32,768 x 65,535 = -2,147,450,880, and level 1 to 3 terms are smaller in magnitude, so no term can reach the wrap. The extracted ``llr_of`` was compared in Verilator with an independent round-half-away reference for every x within 2^24, eleven offsets around every multiple of 4,096 over the 33-bit range and 20 million random x (76.6 million values in all), with no mismatch within 2^31. The case holds.
      - none, holds
      - None needed, because the margin to the wrap is about 2^31.
-     - Model self-test ``test_llr_rounding_is_odd`` (model only). Bench run rounding (to be confirmed).
+     - Model self-test ``test_llr_rounding_is_odd`` (model only). Bench run ``saturation`` of the patched sources at scale 65,535.
    * - DR22
      - Every modulation at scales 0 and 65,535. The patched ``kd_demapper`` was run against the patched model for every I value from -32,768 to 32,767 at scales 0, 1, 2,047, 2,048, 2,049, 4,095, 4,096, 65,535 and two random scales, with 655,368 layer-symbols for each of QPSK, 16QAM, 64QAM and 256QAM. Lanes 0 to 7 carry d0, d1, d2 and d3 on I and then Q, and lanes from Qm up are zero. Every lane matched, and scale 0 gave 0 in every lane. The same run on release 1.0's RTL gave 284,175 mismatches at 256QAM, so the comparison detects a wrong rounding rule. The case holds.
      - none, holds
      - None needed.
-     - Bench run rounding (to be confirmed).
+     - Bench run ``saturation`` of the patched sources, whose rounding slots cover every level of each modulation on both layers and carriers.
    * - DR23
      - A lane negated by the descrambler. The demapper and ``kd_descrambler`` were chained with c_init 1,234,567 over the slots of DR22, with random back-pressure, and compared with the model's descrambled LLRs. Every lane matched. At 256QAM the negated lanes included 366,619 at +127, 1,696,759 at -127, 299,532 at 0 and 33,918 at +1 or -1, and each came out as the exact negation. ``llr_of`` of -x equals the 8-bit negation of ``llr_of`` of x for every x of DR21 within 2^31. The case holds.
      - none, holds
      - None needed.
-     - Model self-test ``test_llr_rounding_is_odd``. Bench run descrambler (to be confirmed).
+     - Model self-test ``test_llr_rounding_is_odd``. Bench run ``saturation`` of the patched sources checks LLR(-x) = -LLR(x) on 1,528 pairs a carrier through the descrambler's signs, and fails on release 1.0's RTL.
    * - DR24
      - Pipeline and registers of release 1.1. The patch adds only the function variable ``rounded`` inside ``llr_of``, and the module's register declarations are unchanged. With the same stimulus and back-pressure, every demapper and descrambler handshake falls in the same cycle in both releases (QPSK and 256QAM compared). In a generic Yosys synthesis of ``kd_demapper`` alone the flop count rises from 377 to 379, because release 1.0's LLR sign flops of lanes 4 and 5 equal the sign of d2 and merge with ``s2_d2i_q[31]`` and ``s2_d2q_q[31]``, while release 1.1 keeps them apart. The other generic cells rise from 5,387 to 5,780. The case holds.
      - none, holds
      - None in the RTL. Scan chain lengths and flop counts of the ECO database should allow two more flops in each demapper.
-     - Bench run workload for latency and rate (to be confirmed). Flop count at the ECO database not yet checked.
+     - Bench run ``workload`` of the patched sources (``demap_rate_a`` and ``demap_rate_b`` 1.000000, 27,471 cycles as in release 1.0). The project's synthesis keeps registers apart, and ``eco/llr_rounding/cones.py`` found the same 21,176 registers, clock gates and macros by name in both releases' netlists.
    * - DR25
      - The specification's Demapper text for both releases. The rule, its oddness, the description of release 1.0 and the six rows of the edge-value table were computed with both releases' ``llr_of`` and agree with them. Release 1.0's mean error over integer x is -4,095/8,192 LSB, which matches the half LSB stated. The case holds.
      - none, holds

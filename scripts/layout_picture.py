@@ -32,6 +32,11 @@ groups = [
     ("macros", None, 0x202020),
 ]
 
+# cells of a patch, named by a pattern, drawn over the rest
+if len(sys.argv) > 3:
+    groups.insert(0, ("patch", sys.argv[3], 0x00c8c8))
+    groups.append(groups.pop(0))
+
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("kahala_demap")
@@ -58,7 +63,8 @@ for name, master, x, y, orient in pattern.findall(components):
         group = "macros"
     else:
         name = name.replace("\\", "")
-        group = next(label for label, rule, _ in groups if rule and re.search(rule, name))
+        group = next(label for label, rule, _ in sorted(groups, key=lambda group: group[0] != "patch")
+                     if rule and re.search(rule, name))
     top.shapes(layers[group]).insert(db.DBox(left, bottom, left + width, bottom + height))
 
 view = lay.LayoutView()

@@ -14,7 +14,7 @@ ECO_LLR_RUN = export FLOW_HOME=$(FLOW_HOME) && source $(ECO_LLR_VARS) && NUM_COR
 
 INPUTS_llr_synth := $(ECO_LLR_WORK)/source.sum constraints/func.sdc flow/config.mk flow/synth.tcl
 INPUTS_llr_patch := $(ECO_LLR_STAMPS)/llr_synth.sum $(STAMPS)/final.sum $(ECO_LLR)/changed.py $(ECO_LLR)/cones.py \
-	$(ECO_LLR)/patch.tcl
+	$(ECO_LLR)/patch.tcl $(ECO_LLR)/frozen.py
 INPUTS_llr_route := $(ECO_LLR_STAMPS)/llr_patch.sum $(ECO_LLR)/route.tcl
 INPUTS_llr_repair := $(ECO_LLR_STAMPS)/llr_route.sum flow/eco_extract.tcl flow/eco_vt.tcl constraints/func.sdc \
 	constraints/shift.sdc
@@ -52,6 +52,10 @@ $(ECO_LLR_STAMPS)/llr_patch.done: $(ECO_LLR_STAMPS)/llr_patch.sum $(ECO_LLR_STAM
 	$(ECO_LLR_RUN) ECO_INPUT=$(RESULTS)/6_final.odb ECO_PATCH=$(ECO_LLR_PATCH)/cones.tcl \
 		ECO_OUTPUT=$(ECO_LLR_RESULTS)/7_1_patched.odb ECO_REMOVED=$(ECO_LLR_PATCH)/removed.txt \
 		$(OPENROAD) -no_splash -exit $(ECO_LLR)/patch.tcl 2>&1 | tee $(ECO_LLR_LOGS)/7_1_patch.log
+	cp signoff/kahala_demap_llr.toml $(ECO_LLR_PATCH)/frozen_check.toml
+	python3 $(ECO_LLR)/frozen.py $(ECO_LLR_PATCH)/removed.txt $(ECO_LLR_PATCH)/frozen_check.toml
+	cmp -s signoff/kahala_demap_llr.toml $(ECO_LLR_PATCH)/frozen_check.toml \
+		|| { echo "ERROR: the frozen table does not list the removed gates: run eco/llr_rounding/frozen.py"; exit 1; }
 	cp $< $@
 
 # The route takes the release's route thread count and nothing runs beside it.
