@@ -124,3 +124,12 @@ signoff-llr: $(ECO_LLR_STAMPS)/llr_final.done
 	$(MAKE) --no-print-directory -k -f flow/own_checks.mk own-checks RESULTS=$(ECO_LLR_RESULTS) \
 		OWN_REPORTS=build/own-llr/reports OWN_CLOCK_SPEF=$(ECO_LLR_RESULTS)/6_final.spef || status=1; \
 	exit $$status
+
+# hand-off views of release 1.1, from the patched database, beside release 1.0's in build/views
+ECO_LLR_VIEWS := build/views-1.1
+.PHONY: views-llr check-views-llr
+views-llr: $(ECO_LLR_STAMPS)/llr_final.done
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_LLR_RESULTS) VIEWS_OUT=$(ECO_LLR_VIEWS)
+
+check-views-llr: views-llr
+	$(MAKE) --no-print-directory check-views VIEWS_RESULTS=$(ECO_LLR_RESULTS) VIEWS_OUT=$(ECO_LLR_VIEWS)

@@ -1,0 +1,59 @@
+Run e01: symmetric LLR rounding as a functional ECO on release 1.0's database
+==============================================================================
+
+Run e01 made release 1.1's change of the LLR rounding (specification, Data flow, Demapper) as a patch on release 1.0's final database, the one run r15 built and run r16 rebuilt byte for byte.
+Ports, pins, outline, macros, clock tree and every unchanged cell stay where release 1.0 put them.
+The steps are the ones of ``eco/llr_rounding/database.mk``, run by hand one after the other at commit 8c26303 (patch) and b92576a (route and later), with the route at 6 threads instead of the make rule's 10. ``make eco-llr`` has not yet been run from end to end.
+
+The patch
+---------
+
+The patched sources (``make eco-llr-source``: release 1.0's RTL, bench, model and vectors with ``eco/llr_rounding/design.patch`` and ``bench.patch`` applied, the vectors generated again) were synthesized by the release's own script, registers keeping their names.
+
+``eco/llr_rounding/changed.py`` proves with Yosys, on the demapper alone, which registers change: the pairs of release 1.0's and the patched module that are not proven equal are ``s2_llr_q[47:0]`` and the wire ``s2_all[63:48]``, which feeds ``s3_llr_q[63:48]``, so 64 registers in each demapper.
+The same proof on two copies of release 1.0's demapper finds none.
+
+``eco/llr_rounding/cones.py`` takes those registers' cones from the patched synthesis and stops them at values that release 1.0's database already computes, found by simulating both netlists on 4,096 random patterns of the register outputs and inputs, half of them sign-extended numbers of random width so that the arithmetic does not always saturate:
+
+==========================================  ===========
+Figure                                      Count
+==========================================  ===========
+registers patched                           128
+gates in their full cones                   7,151
+gates built in the database                 2,672
+nets of the database that the cones read    915
+dead gates removed                          242
+nets whose wires were removed               3,838
+==========================================  ===========
+
+Release 1.0's ``llr_of`` used only bits 12 and up of each term, so its netlist does not hold the terms' low bits that the new rounding needs, and the patch builds the last adder stages of the terms again.
+
+The patched synthesis differs from release 1.0's netlist at 678 registers outside the demappers (625 in ``u_staging_a``, 41 in ``u_bank_ctrl``, 12 in ``u_drain``) on the same patterns, where register outputs take any value.
+A synthesis of release 1.0's own RTL from another folder differs at none, so the difference follows the change, through a flat synthesis that optimizes across the units. It was not traced further.
+The patch leaves those registers as release 1.0 has them, so sign-off's ``equiv`` compares the layout with release 1.0's netlist with the same cones put in (``1_2_yosys_patched.v``, also written by ``cones.py``), and ``rtl`` compares the layout with the patched RTL.
+
+``eco/llr_rounding/patch.tcl`` builds the cones in the database, moves the 128 registers' D pins to them, removes the gates that drive nothing any more, places each new cell at the mean of the cells it connects to and legalizes with every other cell locked (largest move 5.3 um), and removes the wires of every net whose pins changed.
+
+Route
+-----
+
+``eco/llr_rounding/route.tcl`` routes the 3,838 open nets with every other wire kept, and on a pin without an access point (DRT-1231) removes that net's wires and starts again, at most three times, as the release's ECO route does.
+Each start repeats the pin access of every instance (10 minutes at 6 threads) and the first optimization iteration over the whole die, since the router cannot resume:
+
+=======  ==========================================  ===========  ==================================================
+Start    Iterations                                  Peak memory  Stopped on
+=======  ==========================================  ===========  ==================================================
+1        0th at 20%                                  4.8 GB       ``u_staging_a.rows[4].u_row.slot_word_0[112]/SE``
+2        0th (4,315 violations), 1st (549)           44.1 GB      ``u_staging_a.rows[6].u_row.accumulator[0]/SE``
+3        0th (4,883 violations), 1st (1,112)         44.1 GB      ``u_staging_a.u_read.st_word[121]/D``
+=======  ==========================================  ===========  ==================================================
+
+Every stop came at the start of an iteration and on a register of ``u_staging_a`` whose net the patch did not touch.
+The fourth start was stopped by hand after 2 hours 5 minutes of routing in all, because it could not have ended, been repaired and signed off within the session.
+So run e01 ends before its route: there is no routed patched database, no repair, no final stage, no sign-off of the ECO configuration and no views of release 1.1.
+
+Next
+----
+
+The router stops only where it rips up a net whose pin has no access point, which it finds one net at a time.
+A pin access pass before the route can list every such pin at once (``pin_access``, then the instances' preferred access points in the database), so that their nets lose their wires before the one route starts, or the new cells can keep a site away from the registers next to them when they are legalized.
