@@ -55,5 +55,6 @@ So run e01 ends before its route: there is no routed patched database, no repair
 Next
 ----
 
-The router stops only where it rips up a net whose pin has no access point, which it finds one net at a time.
-A pin access pass before the route can list every such pin at once (``pin_access``, then the instances' preferred access points in the database), so that their nets lose their wires before the one route starts, or the new cells can keep a site away from the registers next to them when they are legalized.
+The three pins lie 85 to 97 um from the nearest new cell, in ``u_staging_a``, and ``pin_access`` run alone on the patched database and on release 1.0's found an access point for every signal pin of both (0 pins without one, read from each pin's preferred access points).
+The stops are therefore not caused by cells that the patch placed next to those registers, and each start stopped on a different pin, as run r15's ECO route did on pins of D, SE, CLK and SI.
+Before the next start, the router's pin access and the pins it rejects must be compared between two starts on the same database, to tell a pin that has no access point from one that the router loses between its own passes. The release's own ECO route, which removes every signal wire and routes from the guides, ended clean after one such retry in run r15, but it would reroute every net of the block, which the frozen table counts.

@@ -45,7 +45,20 @@ Views
 -----
 
 ``make views`` wrote every view of release 1.0.1 from the rerun's final database: the abstract over the whole die, the netlists, three SPEF files, six timing views (no register without a clock edge), and the plain hand-off SDC of each mode (36 commands in shift mode).
-``make check-views`` was stopped in its first minutes to give the ECO's detailed route the memory, and ran again afterwards (see below).
+``make check-views`` was stopped in its first minutes to give the ECO's detailed route the memory, and ran in full at commit 802de1f (about 13 minutes at two jobs of four threads). Every check passed and every wrong input was rejected on its comparison:
+
+=========================================  ==============================================================================
+Check                                      Result
+=========================================  ==============================================================================
+timing views against flat timing           1,056 port checks (func) and 1,114 (shift) within tolerance at SS and FF, and within the margin column against derated flat timing
+wrong views (one SDC, two corners)         rejected: 1,048 and 525 of 1,056 checks over tolerance (43 and 182 over the margin)
+margin column set to 0 ps                  rejected
+hand-off SDC against the project's SDC     86,787 slacks (func) and 128,273 (shift) within 0.568 to 1.489 ps at SS and FF
+``wl_ready`` budget moved by 10 ps         rejected on that one slack (``FAIL check_handoff_sdc: 1 slacks ... in func at SS``)
+abstract against the die                   ``PASS check_abstract: every used layer (23) is obstruction or pin over the whole die``
+release 1.0's abstract                     rejected: 23 of 23 layers open over part of the die
+pin moved off its edge                     rejected
+=========================================  ==============================================================================
 
 What went wrong
 ---------------
