@@ -50,7 +50,21 @@ Start    Iterations                                  Peak memory  Stopped on
 
 Every stop came at the start of an iteration and on a register of ``u_staging_a`` whose net the patch did not touch.
 The fourth start was stopped by hand after 2 hours 5 minutes of routing in all, because it could not have ended, been repaired and signed off within the session.
-So run e01 ends before its route: there is no routed patched database, no repair, no final stage, no sign-off of the ECO configuration and no views of release 1.1.
+The incremental route therefore gave no routed database.
+
+A second attempt routed the same patched database with the release's own ECO route (``flow/eco_route.tcl``, 10 threads), which removes every signal wire (124,172 nets) and routes from the global-route guides.
+It ended clean in one start, with no DRT-1231, in 56 minutes at a peak of 46.5 GB::
+
+   [INFO DRT-0199]   Number of violations = 42417.   (0th iteration)
+   [INFO DRT-0199]   Number of violations = 5998.    (1st)
+   [INFO DRT-0199]   Number of violations = 3932.    (2nd)
+   [INFO DRT-0199]   Number of violations = 146.     (3rd)
+   [INFO DRT-0199]   Number of violations = 10.      (4th)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+This route reroutes every net of the block, so the frozen table's ``nets_rerouted`` would count all of them, far over the goal of 4,500 that the patch's own size set. Its database (``patch/full/routed.odb``) was not extracted, repaired, finished or signed off, because the session ended first, and ``eco/llr_rounding/database.mk`` still names the incremental route.
+No sign-off of the ECO configuration and no views of release 1.1 exist yet.
 
 Next
 ----

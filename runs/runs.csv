@@ -16,4 +16,4 @@ r13-full,2026-12-22,8796b4d,detailed route (stopped at 30% of the first pass),90
 r14-full,2026-12-22,5df2235 to 4f5f765,sign-off (OPEN: slew 19 pins at SS; every other check passes),909,+0.18 (sign-off SS func),0,+9.1 (sign-off FF func),0,0 in sign-off DRC (router: 2788 markers after the ECO route),123622,18811,r14_full.rst
 r15-full,2026-12-22,c8515e4 (ECO scripts of 277c38d),sign-off (SIGNOFF PASS in the release run; the first run failed only on the left-over slew pending row),909,+0.95 (sign-off SS func),0,+6.6 (sign-off FF func),0,0 (sign-off DRC; router 0 after the ECO route from the guides),124183,18896,r15_full.rst
 r16-views-101,2026-12-23,c8515e4 (scripts of 53b072b),views of release 1.0.1 on r15's database (ECO and final stages rerun with the corrected swap report; same DEF and netlist as r15),909,+0.9 (ECO check SS func),0,+6.6 (ECO check FF func),0,not run (layout unchanged),124183,18896,r16_views_101.rst
-e01-llr-rounding,2026-12-23,release 1.0 with eco/llr_rounding patches (8c26303 to b92576a),patch placed; detailed route stopped three times on DRT-1231 and left open,909,not timed,,not timed,,not routed,126613,,e01_llr_rounding.rst
+e01-llr-rounding,2026-12-23,release 1.0 with eco/llr_rounding patches (8c26303 to b92576a),detailed route (incremental route stopped three times on DRT-1231; full reroute from the guides clean); not repaired or signed off,909,not timed,,not timed,,0 (router; full reroute),126613,,e01_llr_rounding.rst
