@@ -37,7 +37,7 @@ The patch leaves those registers as release 1.0 has them, so sign-off's ``equiv`
 Route
 -----
 
-``eco/llr_rounding/route.tcl`` routes the 3,838 open nets with every other wire kept, and on a pin without an access point (DRT-1231) removes that net's wires and starts again, at most three times, as the release's ECO route does.
+``eco/llr_rounding/route.tcl`` (commit b92576a, removed since) routed the 3,838 open nets with every other wire kept, and on a pin without an access point (DRT-1231) removed that net's wires and started again, at most three times, as the release's ECO route does.
 Each start repeats the pin access of every instance (10 minutes at 6 threads) and the first optimization iteration over the whole die, since the router cannot resume:
 
 =======  ==========================================  ===========  ==================================================
@@ -63,7 +63,7 @@ It ended clean in one start, with no DRT-1231, in 56 minutes at a peak of 46.5 G
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-This route reroutes every net of the block, so the frozen table's ``nets_rerouted`` would count all of them, far over the goal of 4,500 that the patch's own size set. Its database (``patch/full/routed.odb``) was not extracted, repaired, finished or signed off, because the session ended first, and ``eco/llr_rounding/database.mk`` still names the incremental route.
+This route reroutes every net of the block, so the frozen table's ``nets_rerouted`` would count all of them, far over the goal of 4,500 that the patch's own size set. Its database (``patch/full/routed.odb``) was not extracted, repaired, finished or signed off, because the session ended first. ``eco/llr_rounding/database.mk`` now routes with ``flow/eco_route.tcl``, and the incremental route's script (``eco/llr_rounding/route.tcl``, commit b92576a) was removed. The goal on rerouted nets stays at 4,500 and will be missed by this route; it is not changed.
 No sign-off of the ECO configuration and no views of release 1.1 exist yet.
 
 Next

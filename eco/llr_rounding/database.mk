@@ -1,6 +1,6 @@
 # the patch on release 1.0's final database
 # Each step has a sum of its inputs' content, as the release's stages do: synthesis of the patched
-# copy, the patch (its registers, cones and placement), the detailed route of the changed nets, the
+# copy, the patch (its registers, cones and placement), the detailed route, the
 # repair on the extracted wires, and the final stage.
 ECO_LLR_FLOW := $(CURDIR)/$(ECO_LLR_WORK)/flow
 ECO_LLR_STAMPS := $(ECO_LLR_FLOW)/stamps
@@ -15,7 +15,7 @@ ECO_LLR_RUN = export FLOW_HOME=$(FLOW_HOME) && source $(ECO_LLR_VARS) && NUM_COR
 INPUTS_llr_synth := $(ECO_LLR_WORK)/source.sum constraints/func.sdc flow/config.mk flow/synth.tcl
 INPUTS_llr_patch := $(ECO_LLR_STAMPS)/llr_synth.sum $(STAMPS)/final.sum $(ECO_LLR)/changed.py $(ECO_LLR)/cones.py \
 	$(ECO_LLR)/patch.tcl $(ECO_LLR)/frozen.py
-INPUTS_llr_route := $(ECO_LLR_STAMPS)/llr_patch.sum $(ECO_LLR)/route.tcl
+INPUTS_llr_route := $(ECO_LLR_STAMPS)/llr_patch.sum flow/eco_route.tcl
 INPUTS_llr_repair := $(ECO_LLR_STAMPS)/llr_route.sum flow/eco_extract.tcl flow/eco_vt.tcl constraints/func.sdc \
 	constraints/shift.sdc
 INPUTS_llr_final := $(ECO_LLR_STAMPS)/llr_repair.sum flow/final_report.tcl
@@ -58,12 +58,15 @@ $(ECO_LLR_STAMPS)/llr_patch.done: $(ECO_LLR_STAMPS)/llr_patch.sum $(ECO_LLR_STAM
 		|| { echo "ERROR: the frozen table does not list the removed gates: run eco/llr_rounding/frozen.py"; exit 1; }
 	cp $< $@
 
-# The route takes the release's route thread count and nothing runs beside it.
+# The patch is routed by the release's own ECO route, from the guides with every signal wire
+# removed: a route that kept the unchanged wires stopped three times on pins without an access
+# point, each time on a register that the patch had not touched (run e01). The route takes the
+# release's route thread count and nothing runs beside it.
 $(ECO_LLR_STAMPS)/llr_route.sum: $(ECO_LLR_STAMPS)/llr_patch.sum
 $(ECO_LLR_STAMPS)/llr_route.done: $(ECO_LLR_STAMPS)/llr_route.sum $(ECO_LLR_STAMPS)/llr_patch.done
 	$(ECO_LLR_RUN) NUM_CORES=$(CORES_route) ECO_INPUT=$(ECO_LLR_RESULTS)/7_1_patched.odb \
-		ECO_OUTPUT=$(ECO_LLR_RESULTS)/7_2_routed.odb ECO_REPORTS=$(ECO_LLR_REPORTS) \
-		$(OPENROAD) -no_splash -exit $(ECO_LLR)/route.tcl 2>&1 | tee $(ECO_LLR_LOGS)/7_2_route.log
+		ECO_OUTPUT=$(ECO_LLR_RESULTS)/7_2_routed.odb REPORTS_DIR=$(ECO_LLR_REPORTS) \
+		$(OPENROAD) -no_splash -exit flow/eco_route.tcl 2>&1 | tee $(ECO_LLR_LOGS)/7_2_route.log
 	cp $< $@
 
 # Threshold-voltage swaps on the routed wires, as the release's ECO stage makes them: the

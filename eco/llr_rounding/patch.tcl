@@ -26,15 +26,16 @@ global_route -start_incremental
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
-proc find_inst {name} {
-    set inst [$::block findInst [db_name $name]]
-    if {$inst eq "NULL"} {
-        set inst [$::block findInst $name]
+# an instance or net of the database by the netlist's name
+proc find_object {kind name} {
+    set object [$::block find$kind [db_name $name]]
+    if {$object eq "NULL"} {
+        set object [$::block find$kind $name]
     }
-    if {$inst eq "NULL"} {
-        utl::error FLW 970 "the patch names $name, which the database does not hold"
+    if {$object eq "NULL"} {
+        utl::error FLW 970 "the patch names the [string tolower $kind] $name, which the database does not hold"
     }
-    return $inst
+    return $object
 }
 
 # the nets that the patch reads and writes
@@ -49,17 +50,10 @@ proc patch_net {reference} {
             return [dict get $::new_nets $name]
         }
         net {
-            set net [$::block findNet [db_name $name]]
-            if {$net eq "NULL"} {
-                set net [$::block findNet $name]
-            }
-            if {$net eq "NULL"} {
-                utl::error FLW 979 "the patch reads the net $name, which the database does not hold"
-            }
-            return $net
+            return [find_object Net $name]
         }
         pin {
-            set iterm [[find_inst $name] findITerm $pin]
+            set iterm [[find_object Inst $name] findITerm $pin]
             if {$iterm eq "NULL"} {
                 utl::error FLW 971 "$name has no pin $pin"
             }
@@ -106,7 +100,7 @@ foreach gate $patch_gates {
 set released {}
 foreach register $patch_registers {
     lassign $register name connections
-    set inst [find_inst $name]
+    set inst [find_object Inst $name]
     foreach connection $connections {
         set pin [lindex $connection 0]
         set reference [lrange $connection 1 end]
