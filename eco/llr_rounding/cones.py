@@ -263,12 +263,13 @@ class Netlist:
         return gates
 
 
-def matches(new, target, nets, preferred):
+def matches(new, target, nets, preferred, complements=False):
     """nets of the new netlist's cones that a net of the target netlist computes on every pattern
 
     Values that are nearly constant on the patterns are not matched, since a rare difference could
     hide there. Where several target nets carry a value, a name that the frozen synthesis had
-    (preferred) is taken, so that a repair buffer's output is not.
+    (preferred) is taken, so that a repair buffer's output is not. With complements, a net whose
+    inverse the target computes is matched too, under the target net's name behind a tilde.
     """
     by_value = {}
     for net, (name, pin) in target.driver.items():
@@ -292,6 +293,9 @@ def matches(new, target, nets, preferred):
         if value in by_value:
             found[net] = by_value[value]
             continue
+        if complements and MASK ^ value in by_value:
+            found[net] = "~" + by_value[MASK ^ value]
+            continue
         name, _ = new.driver[net]
         kind, pins = new.cells[name]
         stack.extend(n for p, n in pins.items() if not new.is_output(kind, p))
@@ -299,6 +303,7 @@ def matches(new, target, nets, preferred):
 
 
 REMAP_BASE = 1000000
+INVERTER = "INVx2_ASAP7_75t_R"
 # Logic levels stand in for arrival times, which ABC's mapping does not take. A database net twelve
 # or more levels behind a register counts as late; the level was read off the cones' inputs in
 # run e03 and not swept.
@@ -432,6 +437,11 @@ def substitute(netlist, gates, cells):
     return copy
 
 
+def register_base(name):
+    """a register's RTL name without the suffix of the flop type that synthesis inferred"""
+    return re.sub(r"\$_[A-Z0-9]+_[A-Z0-9]+_$", "", name)
+
+
 def unit_of(name):
     return name.split(".", 1)[0] if "." in name else "top"
 
@@ -449,6 +459,23 @@ def main():
     new = Netlist(new_path, outputs)
     # the database's netlist in functional mode
     final = Netlist(final_path, outputs, held={"scan_en": 0, "test_mode": 0})
+
+    # Synthesis names a register after its RTL name and the flop type that it inferred. The new
+    # rounding leaves no synchronous set on the LLRs' low bits, so those registers change type,
+    # and every register whose RTL name is unique takes the frozen netlist's name.
+    old_by_base = collections.defaultdict(list)
+    for name in old.registers():
+        old_by_base[register_base(name)].append(name)
+    old_registers = set(old.registers())
+    renamed = {}
+    for name in new.registers():
+        frozen = old_by_base.get(register_base(name), [])
+        if name not in old_registers and len(frozen) == 1:
+            renamed[name] = frozen[0]
+    if len(set(renamed.values())) != len(renamed):
+        sys.exit("cones.py: two registers of the new netlist share one RTL name")
+    new.rename(renamed)
+    print(f"registers named as in the frozen netlist: {len(renamed)}")
 
     # Clock gates that synthesis numbered are matched by the registers they clock.
     old_keys = {key: name for name, key in old.gate_keys().items()}
@@ -519,7 +546,9 @@ def main():
     # computes a value, so that only the changed logic is built again.
     roots = [new.cells[name][1]["D"] for name in patch]
     preferred = set(old.driver)
-    database_matched = matches(new, final, roots, preferred)
+    # The database often holds only the inverse of a term's bit, and the cone would otherwise build
+    # the term's adder again from the registers, so an inverse is read through an inverter.
+    database_matched = matches(new, final, roots, preferred, complements=True)
     synthesis_matched = matches(new, old, roots, preferred)
     gates = new.cone(roots, database_matched)
     synthesis_gates = new.cone(roots, synthesis_matched)
@@ -532,10 +561,10 @@ def main():
     levels = final.levels()
     cone_read = gates_inputs(new, gates)
     read = [net for net in cone_read if net in database_matched]
-    histogram = collections.Counter(levels.get(database_matched[net], 0) // 4 * 4 for net in read)
+    histogram = collections.Counter(levels.get(database_matched[net].lstrip("~"), 0) // 4 * 4 for net in read)
     print("database nets read by the cones, by logic level: "
           + ", ".join(f"{level}+: {count}" for level, count in sorted(histogram.items())))
-    late = {net for net in read if levels.get(database_matched[net], 0) >= LATE_LEVEL}
+    late = {net for net in read if levels.get(database_matched[net].lstrip("~"), 0) >= LATE_LEVEL}
     built, cone_inputs, replaced = remap(new, gates, roots, late, cone_libraries, remap_work)
     database = substitute(new, replaced, built)
     database.values = {net: new.value(net) for net in cone_inputs}
@@ -597,7 +626,22 @@ def main():
             sys.exit(f"cones.py: a cone reads {leaf[0]} {leaf[1]}, which the patch cannot connect")
         return leaf
 
+    # one inverter for each database net whose inverse the patch reads
+    inverted = {}
+    for gate in gates:
+        for pin, net in database.cells[gate][1].items():
+            if net in database_matched and database_matched[net].startswith("~"):
+                inverted.setdefault(database_matched[net][1:], (f"{owner[gate]}.llr_inverter{len(inverted)}",
+                                                                f"{owner[gate]}.llr_inverted{len(inverted)}"))
+    for name in patch:
+        net = new.cells[name][1]["D"]
+        if net in database_matched and database_matched[net].startswith("~"):
+            sys.exit(f"cones.py: the new D of {name} is the inverse of a database net")
+    print(f"database nets read through an inverter: {len(inverted)}")
+
     def tcl_ref(net):
+        if net in database_matched and database_matched[net].startswith("~"):
+            return f"new {tcl_word(inverted[database_matched[net][1:]][1])}"
         if net in database_matched:
             return f"net {tcl_word(database_matched[net])}"
         leaf = leaf_of(net, database)
@@ -610,6 +654,8 @@ def main():
     with open(tcl_path, "w") as tcl:
         tcl.write(f"# written by eco/llr_rounding/cones.py from {new_path}\n")
         tcl.write("set patch_gates {\n")
+        for source, (cell, output) in inverted.items():
+            tcl.write(f"    {{{tcl_word(cell)} {INVERTER} {{{{A net {tcl_word(source)}}} {{Y new {tcl_word(output)}}}}}}}\n")
         for gate in gates:
             kind, pins = database.cells[gate]
             connections = " ".join(f"{{{pin} {tcl_ref(net)}}}" for pin, net in sorted(pins.items()))

@@ -183,6 +183,39 @@ set list [open $::env(ECO_REMOVED) w]
 puts $list [join $removed \n]
 close $list
 
+# patch loads on frozen nets
+# A frozen net that feeds four or more of the patch's pins drives them through a buffer of its
+# own, so that release 1.0's paths through that net keep their load. Without it, one inverter of
+# carrier A's demapper went from 19 to 73 pins and its path lost 180 ps at placement.
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set buffered 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![dict exists $pin_counts [$net getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 4} {
+        continue
+    }
+    set unit [lindex [split [[[lindex $loads 0] getInst] getName] .] 0]
+    set buffer [odb::dbInst_create $block $buffer_master "$unit.llr_buffer$buffered"]
+    set output [odb::dbNet_create $block "$unit.llr_buffered$buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend added $buffer
+    incr buffered
+}
+utl::info FLW 980 "$buffered frozen nets drive the patch's pins through a buffer of their own"
+
 # placement of the new cells
 # Each new cell starts at the mean of the placed cells that it connects to, gates that only meet
 # other new gates following in later passes, and the legaliser then moves only the new cells.
