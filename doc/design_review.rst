@@ -139,3 +139,8 @@ A finding whose test has not run yet says so in the last column.
      - none, holds
      - None needed.
      - Model self-test ``test_demap_rounding_and_saturation``.
+   * - DR26
+     - Release 1.1's ``llr_of`` in the form that its ECO builds. The rounding no longer forms the 33-bit sum x + 2047 + ~x[32]: it adds x[11] (for x of either sign) or x[11] with any of x[10:0] set (for a negative x) to the quotient's low byte, and takes quotients of 127 and above as +127 and of -128 and below as -127. DR21's wrap cannot arise in this form, and DR24's function variables are now ``up_positive`` and ``up_negative``. Both forms were compared in Icarus for every quotient from -140 to 140 with every low part from -6,000 to 6,000 (3.4 million values) and for 2 million random x of up to 32 bits, with no mismatch; a copy whose negative round-up ignores x[10:0] gave 254 mismatches. The terms d1 to d3 carry a keep attribute in the patched RTL, which changes no function. The case holds.
+     - none, holds
+     - None needed. The comparison bench was a review step and is not kept in the repository.
+     - Bench runs ``saturation`` and ``workload`` of the patched sources in the configuration's sign-off (lock, design, bench, coverage and mutants), and sign-off's ``rtl`` and ``equiv`` on the ECO's database.

@@ -56,8 +56,7 @@ It held 124,172 nets with 1,315,846 boxes and routed the 3,999 open nets at a pe
 Every violation left lies on M2, mostly shorts, where the router can move only the new wires against held ones.
 The later iterations, which widen the router's search, did not end them either: 41 after the 15th, then between 46 and 129 up to the 27th (55 minutes in all), so the route was stopped by hand there, 37 iterations short of the flow's limit of 64.
 Its splice, extraction and timing check were not run, so neither the held wires in a finished database nor the routed timing of this patch have been measured.
-The router's report after its 5th iteration (65 violations) names the nets of each: 46 touch one of the patch's nets and 5 two of them, but 14 lie between held nets alone (for example ``_104470_`` against ``_104471_``), which were clean in release 1.0.
-Those can only come from the held shapes themselves, that is from how a wire becomes special boxes, so the holding step must be corrected before this route can end clean; the cases were not traced further.
+The router's report after its 5th iteration (65 violations) names the nets of each: 46 touch one of the patch's nets and 5 two of them. The other 14 (for example ``_104470_`` against ``_104471_``) were first read as lying between held nets alone, which was wrong: a later reading of the same report against the list of open nets found that each of them involves a net that the patch rewired and that is routed again, so none lies between two held nets. The held boxes were then compared with the patched database's wire metal and were equal for all 124,172 held nets, and the router does not check a pair of fixed shapes against each other. What remains is the access to the patch's pins: 5 of the 63 pins at the violations have no free M2 track left beside the held wires, so the open net's wire must cross a held one. A route that frees the held nets whose M2 crosses such a pin, with their guides, has not been written or run.
 
 Not run
 -------
