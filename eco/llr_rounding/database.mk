@@ -58,15 +58,52 @@ $(ECO_LLR_STAMPS)/llr_patch.done: $(ECO_LLR_STAMPS)/llr_patch.sum $(ECO_LLR_STAM
 		|| { echo "ERROR: the frozen table does not list the removed gates: run eco/llr_rounding/frozen.py"; exit 1; }
 	cp $< $@
 
-# The patch is routed by the release's own ECO route, from the guides with every signal wire
-# removed: a route that kept the unchanged wires stopped three times on pins without an access
-# point, each time on a register that the patch had not touched (run e01). The route takes the
-# release's route thread count and nothing runs beside it.
+# The patch's open nets are routed with every other net's wires held (route_held.tcl), in rounds:
+# a round that ends with violations releases the held nets that they name, which are then routed
+# again beside the patch's nets in the next round, from their own guides. A round that ends clean
+# is spliced into the patched database and checked (check_held.tcl). If no round ends clean, the
+# release's own ECO route runs instead, from the guides with every signal wire removed: a route that
+# kept the unchanged wires in the database stopped three times on pins without an access point
+# (run e01). The rounds take the release's route thread count and nothing runs beside them.
+ECO_LLR_HELD := $(ECO_LLR_WORK)/held
+ECO_HELD_ROUNDS := 1:8 2:20 3:20
+INPUTS_llr_route += $(ECO_LLR)/route_held.tcl $(ECO_LLR)/check_held.tcl
 $(ECO_LLR_STAMPS)/llr_route.sum: $(ECO_LLR_STAMPS)/llr_patch.sum
 $(ECO_LLR_STAMPS)/llr_route.done: $(ECO_LLR_STAMPS)/llr_route.sum $(ECO_LLR_STAMPS)/llr_patch.done
-	$(ECO_LLR_RUN) NUM_CORES=$(CORES_route) ECO_INPUT=$(ECO_LLR_RESULTS)/7_1_patched.odb \
-		ECO_OUTPUT=$(ECO_LLR_RESULTS)/7_2_routed.odb REPORTS_DIR=$(ECO_LLR_REPORTS) \
-		$(OPENROAD) -no_splash -exit flow/eco_route.tcl 2>&1 | tee $(ECO_LLR_LOGS)/7_2_route.log
+	rm -rf $(ECO_LLR_HELD) $(ECO_LLR_RESULTS)/7_2_routed.odb
+	mkdir -p $(ECO_LLR_HELD) && touch $(ECO_LLR_HELD)/release.txt
+	export ECO_HELD_WORK=$(CURDIR)/$(ECO_LLR_HELD) ECO_HELD_RELEASE=$(CURDIR)/$(ECO_LLR_HELD)/release.txt \
+		ECO_INPUT=$(ECO_LLR_RESULTS)/7_1_patched.odb REPORTS_DIR=$(ECO_LLR_REPORTS); \
+	report=$(ECO_LLR_REPORTS)/5_5_eco_held_drc.rpt; \
+	for round in $(ECO_HELD_ROUNDS); do \
+		IFS=: read number iterations <<< "$$round"; \
+		log=$(ECO_LLR_LOGS)/7_2_held_$$number; \
+		$(ECO_LLR_RUN) NUM_CORES=$(CORES_route) ECO_HELD_STEP=prepare $(OPENROAD) -no_splash -exit \
+			$(ECO_LLR)/route_held.tcl > $$log.prepare.log 2>&1 || { tail -n 20 $$log.prepare.log; break; }; \
+		rm -f $$report; \
+		( cd $(FLOW_HOME) && $(ECO_LLR_RUN) NUM_CORES=$(CORES_route) ECO_HELD_STEP=route \
+			ECO_HELD_END_ITERATION=$$iterations $(OPENROAD) -no_splash -exit $(CURDIR)/$(ECO_LLR)/route_held.tcl ) \
+			> $$log.route.log 2>&1 || { tail -n 20 $$log.route.log; break; }; \
+		test -f $$report || { echo "ERROR: round $$number wrote no violation report"; exit 1; }; \
+		cp $$report $(ECO_LLR_HELD)/round$${number}_drc.rpt; \
+		violations=$$(grep -c 'violation type' $$report || true); \
+		echo "held route round $$number: $$violations violations after at most $$iterations iterations"; \
+		if [ "$$violations" = 0 ]; then \
+			$(ECO_LLR_RUN) ECO_HELD_STEP=splice ECO_INPUT=$(CURDIR)/$(ECO_LLR_HELD)/released.odb \
+				ECO_OUTPUT=$(ECO_LLR_RESULTS)/7_2_routed.odb $(OPENROAD) -no_splash -exit \
+				$(ECO_LLR)/route_held.tcl 2>&1 | tee $(ECO_LLR_LOGS)/7_2_held_splice.log || exit 1; \
+			break; \
+		fi; \
+		$(ECO_LLR_RUN) ECO_HELD_STEP=release ECO_HELD_REPORT=$$report $(OPENROAD) -no_splash -exit \
+			$(ECO_LLR)/route_held.tcl > $$log.release.log 2>&1 || { tail -n 5 $$log.release.log; break; }; \
+		tail -n 3 $$log.release.log; \
+	done
+	if [ ! -f $(ECO_LLR_RESULTS)/7_2_routed.odb ]; then \
+		echo "held route did not end clean: the release's ECO route from the guides runs instead"; \
+		$(ECO_LLR_RUN) NUM_CORES=$(CORES_route) ECO_INPUT=$(ECO_LLR_RESULTS)/7_1_patched.odb \
+			ECO_OUTPUT=$(ECO_LLR_RESULTS)/7_2_routed.odb REPORTS_DIR=$(ECO_LLR_REPORTS) \
+			$(OPENROAD) -no_splash -exit flow/eco_route.tcl 2>&1 | tee $(ECO_LLR_LOGS)/7_2_route.log || exit 1; \
+	fi
 	cp $< $@
 
 # Threshold-voltage swaps on the routed wires, as the release's ECO stage makes them: the

@@ -13,9 +13,32 @@ foreach {name value} {PATH 0 JUNCTION 1 SHORT 2 VWIRE 3 POINT 4 POINT_EXT 5 VIA 
 set decoder [odb::new_dbWireDecoder]
 
 # the patched database as DEF, with the guides of its open nets
+# A held net named in the list ECO_HELD_RELEASE (written by the release step from an earlier
+# round's violations) loses its wires and keeps its guides, so that it is routed again beside the
+# patch's nets: where the held wires leave a patch pin no free access track, the router can only
+# short the new wire against a held one (run e03). The database with those nets open is written as
+# released.odb, which the splice and its check then take in place of the patched database.
 if {$step eq "prepare"} {
     read_db $::env(ECO_INPUT)
     set block [ord::get_db_block]
+    set release {}
+    if {[info exists ::env(ECO_HELD_RELEASE)] && $::env(ECO_HELD_RELEASE) ne ""} {
+        set file [open $::env(ECO_HELD_RELEASE)]
+        set release [split [string trim [read $file]] "\n"]
+        close $file
+    }
+    set released 0
+    foreach name $release {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            utl::error FLW 936 "the net $name to release is not a held net of the patched database"
+        }
+        if {[llength [$net getGuides]] == 0} {
+            utl::error FLW 937 "the held net $name has no route guides to be routed again"
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr released
+    }
     set held 0
     set open 0
     foreach net [$block getNets] {
@@ -34,9 +57,79 @@ if {$step eq "prepare"} {
             }
         }
     }
-    utl::info FLW 931 "$held nets held with their wires, $open open nets to route"
+    utl::info FLW 931 "$held nets held with their wires, $open open nets to route ($released of them\
+        held nets released)"
     write_guides $work/open.guide
     write_def $work/patched.def
+    write_db $work/released.odb
+    exit
+}
+
+# held nets named in the violations of a round
+# Every violation of the router's report must parse, with a box and the nets it names; a net that
+# has wires in the patched database is added to the release list, which only grows. A round whose
+# violations name no held net that is not already released cannot be helped by another round.
+if {$step eq "release"} {
+    read_db $::env(ECO_INPUT)
+    set block [ord::get_db_block]
+    set report $::env(ECO_HELD_REPORT)
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set markers 0
+    set boxes 0
+    set named {}
+    foreach line $lines {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr markers
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend named $name
+                }
+            }
+        } elseif {[regexp {^\s*bbox = } $line]} {
+            incr boxes
+        }
+    }
+    if {$markers == 0 || $boxes != $markers} {
+        utl::error FLW 938 "$report: $markers violations with $boxes boxes, which this step cannot read"
+    }
+    set list $::env(ECO_HELD_RELEASE)
+    set release {}
+    if {[file exists $list]} {
+        set file [open $list]
+        set release [split [string trim [read $file]] "\n"]
+        close $file
+    }
+    set added 0
+    set power 0
+    set open 0
+    foreach name [lsort -unique $named] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 939 "$report names the net $name, which the patched database does not have"
+        }
+        if {[$net isSpecial]} {
+            incr power
+        } elseif {[$net getWire] eq "NULL"} {
+            incr open
+        } elseif {[$net getName] ni $release} {
+            lappend release [$net getName]
+            incr added
+        }
+    }
+    utl::info FLW 929 "$markers violations in $report: $added held nets released in this round,\
+        [llength $release] in all; $open open and $power supply nets named"
+    if {$added == 0} {
+        utl::error FLW 928 "the violations name no held net that is not released already"
+    }
+    set file [open $list w]
+    puts $file [join [lsort $release] "\n"]
+    close $file
     exit
 }
 
@@ -222,7 +315,7 @@ if {$step eq "splice"} {
 }
 
 if {$step ni {hold route}} {
-    utl::error FLW 947 "unknown ECO_HELD_STEP $step (prepare, hold, route or splice)"
+    utl::error FLW 947 "unknown ECO_HELD_STEP $step (prepare, release, hold, route or splice)"
 }
 
 # held nets as special nets
@@ -358,8 +451,12 @@ if {$step eq "hold"} {
 }
 
 # detailed routing of the open nets
+set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(ECO_HELD_END_ITERATION)]} {
+    set end_iteration $::env(ECO_HELD_END_ITERATION)
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_held_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+    -droute_end_iter $end_iteration -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
