@@ -65,17 +65,30 @@ def compile_function(text):
     return eval(f"lambda pins: ({expression}) & MASK", {"MASK": MASK})
 
 
-def leaf_value(leaf):
-    """random patterns of a cone input, the same for its name in every netlist
+def leaf_value(leaf, family="random"):
+    """patterns of a cone input, the same for its name in every netlist
 
-    In the upper half of the patterns each bus holds a sign-extended number of random width, so
-    that arithmetic cones see small values as often as large ones and do not always saturate.
+    In the random family, the upper half of the patterns gives each bus a sign-extended number of
+    random width, so that arithmetic cones see small values as often as large ones and do not
+    always saturate. The shifted families give each bus a signed number of random width shifted
+    left by up to 19 places, so that a product's low bits are often all zero; the runs families
+    do the same with numbers of the form 2^n - 1, 2^n and 2^n + 1, whose sums and products carry
+    far. Each family has its own seed.
     """
     if leaf[0] == "constant":
         return MASK if leaf[1].endswith("1") else 0
     name = leaf[1]
     bit = re.search(r"\[(\d+)\][^\[]*$", name)
     bus = re.sub(r"\[\d+\][^\[]*$", "", name)
+    if family != "random":
+        if bit is None:
+            return random.Random(hashlib.sha256(repr((family,) + tuple(leaf)).encode()).digest()).getrandbits(WIDTH)
+        position = int(bit.group(1))
+        value = 0
+        for pattern, number in enumerate(shifted_bus(family, bus)):
+            if (number >> position) & 1:
+                value |= 1 << pattern
+        return value
     own = random.Random(hashlib.sha256(repr(leaf).encode()).digest()).getrandbits(WIDTH)
     if bit is None:
         return own
@@ -87,6 +100,40 @@ def leaf_value(leaf):
         if int(bit.group(1)) > shared.randrange(40):
             extended |= 1 << pattern
     return (signs & extended) | (own & ~extended & MASK)
+
+
+SHIFTED_BUSES = {}
+
+
+def shifted_bus(family, bus):
+    """a bus's numbers on the patterns of a shifted family"""
+    key = (family, bus)
+    if key not in SHIFTED_BUSES:
+        numbers = random.Random(hashlib.sha256(f"{family} {bus}".encode()).digest())
+        values = []
+        for _ in range(WIDTH):
+            if family.startswith("runs"):
+                # runs of ones and of zeros, whose sums and products carry far
+                width = numbers.randrange(0, 40)
+                number = [(1 << width) - 1, 1 << width, (1 << width) + 1][numbers.randrange(3)]
+            else:
+                number = numbers.getrandbits(numbers.randrange(1, 40))
+            if numbers.getrandbits(1):
+                number = -number
+            values.append(number << numbers.randrange(20))
+        SHIFTED_BUSES[key] = values
+    return SHIFTED_BUSES[key]
+
+
+# A match found on the random patterns must hold on these families too. Run e04's first patch,
+# matched on the random family alone, took 8 nets of the frozen netlist that differ from the new
+# ones on rare values, and its netlist failed the bench's saturation and symmetry cases. With two
+# shifted families, one net that differs on one or two patterns of a family still got through, and
+# with eight, one net that differs from a term's bit only where a carry runs far; so there are eight
+# of each kind, the matches are then held to four more of each (9 to 12), and the sign-off's rtl
+# and gatesim checks judge the patched database itself. None of this is a proof.
+CONFIRM_FAMILIES = tuple(f"{kind} {n}" for n in range(1, 9) for kind in ("shifted", "runs"))
+CHECK_FAMILIES = tuple(f"{kind} {n}" for n in range(9, 13) for kind in ("shifted", "runs"))
 
 
 def net_name(token):
@@ -168,23 +215,27 @@ class Netlist:
             return ("port", net)
         return ("undriven", net)
 
-    def value(self, net):
-        """the net's value on every pattern, with register outputs and inputs as random patterns"""
+    def value(self, net, family="random"):
+        """the net's value on every pattern of a family, with register outputs and inputs as patterns"""
+        if family == "random":
+            values = self.values
+        else:
+            values = self.__dict__.setdefault("family_values", {}).setdefault(family, {})
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.values:
+            if current in values:
                 stack.pop()
                 continue
             leaf = self.leaf(current)
             if leaf is not None:
-                self.values[current] = leaf_value(leaf)
+                values[current] = leaf_value(leaf, family)
                 stack.pop()
                 continue
             name, pin = self.driver[current]
             kind, pins = self.cells[name]
             fanin = {p: n for p, n in pins.items() if not self.is_output(kind, p)}
-            missing = [n for n in fanin.values() if n not in self.values]
+            missing = [n for n in fanin.values() if n not in values]
             if missing:
                 stack.extend(missing)
                 continue
@@ -194,9 +245,9 @@ class Netlist:
                 if text is None:
                     sys.exit(f"cones.py: {kind} has no function on {pin}")
                 self.functions[key] = compile_function(text)
-            self.values[current] = self.functions[key]({p: self.values[n] for p, n in fanin.items()})
+            values[current] = self.functions[key]({p: values[n] for p, n in fanin.items()})
             stack.pop()
-        return self.values[net]
+        return values[net]
 
     def gate_keys(self):
         """each clock gate that synthesis numbered, by the registers that it clocks"""
@@ -290,16 +341,30 @@ def matches(new, target, nets, preferred, complements=False):
             continue
         seen.add(net)
         value = new.value(net)
-        if value in by_value:
+        if value in by_value and confirmed(new, net, target, by_value[value], False):
             found[net] = by_value[value]
             continue
-        if complements and MASK ^ value in by_value:
+        if complements and MASK ^ value in by_value and confirmed(new, net, target, by_value[MASK ^ value], True):
             found[net] = "~" + by_value[MASK ^ value]
             continue
+        if value in by_value or complements and MASK ^ value in by_value:
+            matches.rejected += 1
         name, _ = new.driver[net]
         kind, pins = new.cells[name]
         stack.extend(n for p, n in pins.items() if not new.is_output(kind, p))
     return found
+
+
+matches.rejected = 0
+
+
+def confirmed(new, net, target, target_net, inverse):
+    """whether a match on the random patterns holds on every confirming family"""
+    for family in CONFIRM_FAMILIES:
+        value = target.value(target_net, family)
+        if new.value(net, family) != (MASK ^ value if inverse else value):
+            return False
+    return True
 
 
 REMAP_BASE = 1000000
@@ -434,6 +499,7 @@ def substitute(netlist, gates, cells):
                     sys.exit(f"cones.py: net {net} has two drivers after the cone's mapping")
                 copy.driver[net] = (name, pin)
     copy.values = {}
+    copy.family_values = {}
     return copy
 
 
@@ -550,6 +616,13 @@ def main():
     # the term's adder again from the registers, so an inverse is read through an inverter.
     database_matched = matches(new, final, roots, preferred, complements=True)
     synthesis_matched = matches(new, old, roots, preferred)
+    print(f"matches on the random patterns that the confirming families reject: {matches.rejected}")
+    for target, found in ((final, database_matched), (old, synthesis_matched)):
+        for family in CHECK_FAMILIES:
+            for net, target_net in found.items():
+                value = target.value(target_net.lstrip("~"), family)
+                if new.value(net, family) != (MASK ^ value if target_net.startswith("~") else value):
+                    sys.exit(f"cones.py: {net} differs from {target_net} on the {family} patterns")
     gates = new.cone(roots, database_matched)
     synthesis_gates = new.cone(roots, synthesis_matched)
     full_cone = new.cone(roots)
@@ -568,8 +641,10 @@ def main():
     built, cone_inputs, replaced = remap(new, gates, roots, late, cone_libraries, remap_work)
     database = substitute(new, replaced, built)
     database.values = {net: new.value(net) for net in cone_inputs}
+    database.family_values = {family: {net: new.value(net, family) for net in cone_inputs}
+                              for family in CONFIRM_FAMILIES}
     for root in roots:
-        if database.value(root) != new.value(root):
+        if any(database.value(root, family) != new.value(root, family) for family in ("random",) + CONFIRM_FAMILIES):
             sys.exit(f"cones.py: the mapped cone differs from the synthesized one at {root}")
     synthesized_gates = gates
     kept = set(gates) - set(replaced)
@@ -695,6 +770,18 @@ def write_patched_netlist(old, old_path, new, gates, matched, patch, synth_path,
         for pin, net in pins.items():
             if not old.is_output(kind, pin) and not (name in patch and pin == "D"):
                 loads[net] += 1
+    # The patch's gates read frozen nets that they matched and register outputs: those keep their
+    # drivers. Run e04's first sign-off found 285 nets undriven in this netlist, read by the patch
+    # but swept with the old cone, because these loads were not counted.
+    for gate in gates:
+        kind, pins = new.cells[gate]
+        for pin, net in pins.items():
+            if new.is_output(kind, pin):
+                continue
+            if net in matched:
+                loads[matched[net]] += 1
+            elif leaf_of(net) is not None and leaf_of(net)[0] == "register":
+                loads[old.cells[leaf_of(net)[1]][1][leaf_of(net)[2]]] += 1
     outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\S+?)\s*;", text, re.M))
     for line in re.findall(r"^\s*assign\s+(.*?);", text, re.M | re.S):
         for token in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", line.split("=", 1)[1]):
@@ -749,6 +836,12 @@ def write_patched_netlist(old, old_path, new, gates, matched, patch, synth_path,
     with open(synth_path, "w") as file:
         file.write(f"// written by eco/llr_rounding/cones.py: {old_path} with the patched registers' cones of the new netlist\n")
         file.write("".join(pieces))
+    undriven = sorted({old_net(net) for gate in gates for pin, net in new.cells[gate][1].items()
+                       if not new.is_output(new.cells[gate][0], pin) and net in matched
+                       and old.driver.get(matched[net], (None,))[0] in dead})
+    if undriven:
+        sys.exit(f"cones.py: the patched netlist sweeps the drivers of {len(undriven)} nets that the patch reads, "
+                 f"{undriven[0]} among them")
     print(f"patched netlist: {len(gates)} gates added, {len(dead)} removed")
 
 
