@@ -93,7 +93,7 @@ Sign-off counts 3,226 rerouted nets where the splice copied wires into 2,918; th
 The die is 58,874.87 um2 as in release 1.0, with 125,929 placed cells, 53.91 mW on the bench's workload (release 1.0: 54.31 mW) and 1.16% IR drop.
 
 The one short lies at (61.21, 15.03) um on M2, between the patch's net ``u_demapper_b.llr_net1000414``, whose via from M2 to M3 stands at (61.281, 15.039), and the held net ``_012989_``, whose M2 wire ends at its own via at (61.209, 15.039), 72 nm away.
-``_012989_`` was held in both rounds, and neither round's router reported a violation there. In the second round's scratch database the held net has, at this point, its via from M2 to M3 (a box from 61.195 to 61.223 um in x and 15.025 to 15.053 um in y), its M2 wire up to 61.218 um and its M3 wire, all as special boxes, so the router did have the held shapes; sign-off's routing check places the short on the via layer at 61.214 um, inside the held via's extent. Which shape of the patch net reaches it was not found in the final DEF's wires of that net, so the cause is not known; the short is not repaired, and signoff/pending lists it.
+``_012989_`` was held in both rounds, and neither round's router reported a violation there. In the second round's scratch database the held net has, at this point, its via from M2 to M3 (a box from 61.195 to 61.223 um in x and 15.025 to 15.053 um in y), its M2 wire up to 61.218 um and its M3 wire, all as special boxes, so the router did have the held shapes; sign-off's routing check places the short on the via layer at 61.214 um, inside the held via's extent. The patch net's wires in the scratch database, written as DEF, equal those of the final DEF, so the splice copied them faithfully. That route ends at (61.281, 15.039) with its via from M2 to M3 and has no via down to M1 at that end, where it must reach pin B of ``u_demapper_b.llr1000466``; how it reaches the pin, and which of its shapes meets the held via, were not found, so the cause is not known. The short is not repaired, and signoff/pending lists it.
 
 Worst paths
 -----------
