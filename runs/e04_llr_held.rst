@@ -40,7 +40,7 @@ The run was stopped there; its other checks (equiv, rtl, drc, lvs among them) di
 Two faults of ``cones.py`` were found:
 
 - The patch's cones stop at nets that the database or the frozen netlist already computes, matched by their values on 4,096 random patterns of the registers. Eight matched nets differ from the new netlist's on rare values, which a second set of patterns (numbers shifted left, so that a product's low bits are often all zero) showed; with two such sets, one net still differed on one or two patterns of a third, and with eight, a net that equals a term's bit except where a carry runs far.
-  Every match is now held to sixteen further pattern families (eight of shifted numbers and eight of runs of ones, 2^n - 1, 2^n and 2^n + 1, each shifted), and the matches that pass are checked on eight more families, on which ``cones.py`` stops if any differs. 45 matches are rejected. With only two shifted families to confirm the matches, that check stops on ``_098737_ differs from ~_094350_ on the shifted 9 patterns``.
+  Every match is now held to sixteen further pattern families (eight of shifted numbers and eight of runs of ones, 2^n - 1, 2^n and 2^n + 1, each shifted), and the matches that pass are checked on eight more families, on which ``cones.py`` stops if any differs. 45 matches are rejected. With only two shifted families to confirm the matches, that check stops on ``_098737_ differs from ~_094350_ on the check families' patterns``.
   None of this is a proof; the sign-off's rtl and gatesim checks judge the patched database.
 - The patched synthesis netlist, which sign-off's equiv and gatesim read as the patched synthesis, swept the old cones' gates without counting the patch's own loads, so 285 nets that the patch reads had no driver. The sweep now counts them, and ``cones.py`` stops if a net that the patch reads loses its driver; a copy without the count stops on 285 nets.
   The patched database never had this fault: ``patch.tcl`` sweeps only gates whose outputs have no loads once the patch is connected, and no net of the patched database has loads without a driver.

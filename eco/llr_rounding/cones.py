@@ -85,7 +85,7 @@ def leaf_value(leaf, family="random"):
             return random.Random(hashlib.sha256(repr((family,) + tuple(leaf)).encode()).digest()).getrandbits(WIDTH)
         position = int(bit.group(1))
         value = 0
-        for pattern, number in enumerate(shifted_bus(family, bus)):
+        for pattern, number in enumerate(family_bus(family, bus)):
             if (number >> position) & 1:
                 value |= 1 << pattern
         return value
@@ -102,13 +102,13 @@ def leaf_value(leaf, family="random"):
     return (signs & extended) | (own & ~extended & MASK)
 
 
-SHIFTED_BUSES = {}
+FAMILY_BUSES = {}
 
 
-def shifted_bus(family, bus):
-    """a bus's numbers on the patterns of a shifted family"""
+def family_bus(family, bus):
+    """a bus's numbers on the patterns of a shifted or runs family"""
     key = (family, bus)
-    if key not in SHIFTED_BUSES:
+    if key not in FAMILY_BUSES:
         numbers = random.Random(hashlib.sha256(f"{family} {bus}".encode()).digest())
         values = []
         for _ in range(WIDTH):
@@ -121,8 +121,8 @@ def shifted_bus(family, bus):
             if numbers.getrandbits(1):
                 number = -number
             values.append(number << numbers.randrange(20))
-        SHIFTED_BUSES[key] = values
-    return SHIFTED_BUSES[key]
+        FAMILY_BUSES[key] = values
+    return FAMILY_BUSES[key]
 
 
 # A match found on the random patterns must hold on these families too. Run e04's first patch,
@@ -195,6 +195,7 @@ class Netlist:
                     self.driver[net] = (name, pin)
         self.outputs = outputs
         self.values = {}
+        self.family_values = {}
         self.functions = {}
 
     def is_output(self, kind, pin):
@@ -220,7 +221,7 @@ class Netlist:
         if family == "random":
             values = self.values
         else:
-            values = self.__dict__.setdefault("family_values", {}).setdefault(family, {})
+            values = self.family_values.setdefault(family, {})
         stack = [net]
         while stack:
             current = stack[-1]
@@ -333,6 +334,7 @@ def matches(new, target, nets, preferred, complements=False):
         if value not in by_value or (net in preferred and by_value[value] not in preferred):
             by_value[value] = net
     found = {}
+    rejected = []
     stack = list(nets)
     seen = set()
     while stack:
@@ -341,28 +343,27 @@ def matches(new, target, nets, preferred, complements=False):
             continue
         seen.add(net)
         value = new.value(net)
-        if value in by_value and confirmed(new, net, target, by_value[value], False):
-            found[net] = by_value[value]
+        candidates = [by_value[value]] if value in by_value else []
+        if complements and MASK ^ value in by_value:
+            candidates.append("~" + by_value[MASK ^ value])
+        match = next((c for c in candidates if agrees(new, net, target, c, CONFIRM_FAMILIES)), None)
+        if match is not None:
+            found[net] = match
             continue
-        if complements and MASK ^ value in by_value and confirmed(new, net, target, by_value[MASK ^ value], True):
-            found[net] = "~" + by_value[MASK ^ value]
-            continue
-        if value in by_value or complements and MASK ^ value in by_value:
-            matches.rejected += 1
+        if candidates:
+            rejected.append(net)
         name, _ = new.driver[net]
         kind, pins = new.cells[name]
         stack.extend(n for p, n in pins.items() if not new.is_output(kind, p))
-    return found
+    return found, rejected
 
 
-matches.rejected = 0
-
-
-def confirmed(new, net, target, target_net, inverse):
-    """whether a match on the random patterns holds on every confirming family"""
-    for family in CONFIRM_FAMILIES:
-        value = target.value(target_net, family)
-        if new.value(net, family) != (MASK ^ value if inverse else value):
+def agrees(new, net, target, target_net, families):
+    """whether a new net equals a target net, or its inverse for a name behind a tilde, on every
+    pattern of the families"""
+    for family in families:
+        value = target.value(target_net.lstrip("~"), family)
+        if new.value(net, family) != (MASK ^ value if target_net.startswith("~") else value):
             return False
     return True
 
@@ -614,15 +615,14 @@ def main():
     preferred = set(old.driver)
     # The database often holds only the inverse of a term's bit, and the cone would otherwise build
     # the term's adder again from the registers, so an inverse is read through an inverter.
-    database_matched = matches(new, final, roots, preferred, complements=True)
-    synthesis_matched = matches(new, old, roots, preferred)
-    print(f"matches on the random patterns that the confirming families reject: {matches.rejected}")
+    database_matched, database_rejected = matches(new, final, roots, preferred, complements=True)
+    synthesis_matched, synthesis_rejected = matches(new, old, roots, preferred)
+    print(f"matches on the random patterns that the confirming families reject: "
+          f"{len(database_rejected) + len(synthesis_rejected)}")
     for target, found in ((final, database_matched), (old, synthesis_matched)):
-        for family in CHECK_FAMILIES:
-            for net, target_net in found.items():
-                value = target.value(target_net.lstrip("~"), family)
-                if new.value(net, family) != (MASK ^ value if target_net.startswith("~") else value):
-                    sys.exit(f"cones.py: {net} differs from {target_net} on the {family} patterns")
+        for net, target_net in found.items():
+            if not agrees(new, net, target, target_net, CHECK_FAMILIES):
+                sys.exit(f"cones.py: {net} differs from {target_net} on the check families' patterns")
     gates = new.cone(roots, database_matched)
     synthesis_gates = new.cone(roots, synthesis_matched)
     full_cone = new.cone(roots)
@@ -778,10 +778,11 @@ def write_patched_netlist(old, old_path, new, gates, matched, patch, synth_path,
         for pin, net in pins.items():
             if new.is_output(kind, pin):
                 continue
+            leaf = leaf_of(net)
             if net in matched:
                 loads[matched[net]] += 1
-            elif leaf_of(net) is not None and leaf_of(net)[0] == "register":
-                loads[old.cells[leaf_of(net)[1]][1][leaf_of(net)[2]]] += 1
+            elif leaf is not None and leaf[0] == "register":
+                loads[old.cells[leaf[1]][1][leaf[2]]] += 1
     outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\S+?)\s*;", text, re.M))
     for line in re.findall(r"^\s*assign\s+(.*?);", text, re.M | re.S):
         for token in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", line.split("=", 1)[1]):
@@ -801,6 +802,13 @@ def write_patched_netlist(old, old_path, new, gates, matched, patch, synth_path,
             if not old.is_output(kind, pin):
                 loads[other] -= 1
                 work.append(other)
+
+    undriven = sorted({old_net(net) for gate in gates for pin, net in new.cells[gate][1].items()
+                       if not new.is_output(new.cells[gate][0], pin) and net in matched
+                       and old.driver.get(matched[net], (None,))[0] in dead})
+    if undriven:
+        sys.exit(f"cones.py: the patched netlist sweeps the drivers of {len(undriven)} nets that the patch reads, "
+                 f"{undriven[0]} among them")
 
     cell_re = re.compile(r"(^\s*\(\*[^\n]*\*\)\n)?^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\n", re.M | re.S)
     pieces = []
@@ -836,12 +844,6 @@ def write_patched_netlist(old, old_path, new, gates, matched, patch, synth_path,
     with open(synth_path, "w") as file:
         file.write(f"// written by eco/llr_rounding/cones.py: {old_path} with the patched registers' cones of the new netlist\n")
         file.write("".join(pieces))
-    undriven = sorted({old_net(net) for gate in gates for pin, net in new.cells[gate][1].items()
-                       if not new.is_output(new.cells[gate][0], pin) and net in matched
-                       and old.driver.get(matched[net], (None,))[0] in dead})
-    if undriven:
-        sys.exit(f"cones.py: the patched netlist sweeps the drivers of {len(undriven)} nets that the patch reads, "
-                 f"{undriven[0]} among them")
     print(f"patched netlist: {len(gates)} gates added, {len(dead)} removed")
 
 
