@@ -136,3 +136,8 @@ Not run
 
 The project's own scripts ran on the ECO's database after the sign-off and all passed: report_clocks (insertion and skew targets, crossings included), report_cells (SLVT share and utilization), sim_reset_x (four-state reset) and sim_scan_shift (all 16 chains flush; 20,727 flops chained, none outside a chain).
 No sign-off of this configuration has run with ``--record``, the short is not repaired, and release 1.1's release run and its views' check are not passed, so release 1.1 is not made.
+
+After the run
+-------------
+
+Commit 1a224d3 tidies ``cones.py`` (one comparison for the confirming and checking families, the undriven-net check before the netlist is written). Run on this build's netlists, it writes the same cones, report and patched netlist as the run's, and both its checks still fail on the copies without their fixes. Since its content changed, ``make`` redoes the patch and the stages after it; the patched database was not rebuilt from it here.
