@@ -142,7 +142,7 @@ clean-flow:
 # continuous integration: the model and function checks beside the flow through global placement,
 # then the placed database's own checks beside the early sign-off
 CI_OUT := build/ci
-CI_CHECKS := model function llr flow early
+CI_CHECKS := model proof function llr flow early
 CI_JOBS ?= 8
 
 # CI places in a folder of its own and without the routability and timing-driven modes, which take
@@ -154,7 +154,7 @@ CI_FLOW := FLOW_WORK=$(CURDIR)/$(CI_OUT)/flow GPL_ROUTABILITY_DRIVEN=0 GPL_TIMIN
 
 ci:
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.result
-	@$(MAKE) --no-print-directory ci-run-model ci-run-function ci-run-llr & checks=$$!; \
+	@$(MAKE) --no-print-directory ci-run-model ci-run-proof ci-run-function ci-run-llr & checks=$$!; \
 		$(MAKE) --no-print-directory ci-placed; wait $$checks
 	@passed=$$(grep -l '^pass' $(CI_OUT)/*.result | wc -l); failed=$$(($(words $(CI_CHECKS)) - passed)); \
 		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -180,6 +180,10 @@ ci-placed:
 
 ci-model:
 	python3 model/test_model.py
+
+# the staging unit's busy term that no test can reach (mutant 26 of the rounding ECO's draw)
+ci-proof:
+	tests/cases/stash_proof/prove.sh . $(CI_OUT)/stash_proof
 
 # signoff ends in PARTIAL or OPEN with exit 0 when every failure is listed as pending
 ci-function:
