@@ -12,7 +12,7 @@ ECO_LLR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURD
 ECO_LLR_VARS := $(ECO_LLR_FLOW)/objects/asap7/kahala_demap/base/vars.sh
 ECO_LLR_RUN = export FLOW_HOME=$(FLOW_HOME) && source $(ECO_LLR_VARS) && NUM_CORES=$(CORES_eco)
 
-INPUTS_llr_synth := $(ECO_LLR_WORK)/source.sum constraints/func.sdc flow/config.mk flow/synth.tcl
+INPUTS_llr_synth := $(ECO_LLR_WORK)/rtl.sum constraints/func.sdc flow/config.mk flow/synth.tcl
 INPUTS_llr_patch := $(ECO_LLR_STAMPS)/llr_synth.sum $(STAMPS)/final.sum $(ECO_LLR)/changed.py $(ECO_LLR)/cones.py \
 	$(ECO_LLR)/patch.tcl $(ECO_LLR)/frozen.py
 INPUTS_llr_route := $(ECO_LLR_STAMPS)/llr_patch.sum flow/eco_route.tcl
@@ -28,7 +28,7 @@ $(ECO_LLR_STAMPS)/%.sum: FORCE
 	@sha256sum $(INPUTS_$*) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # The patched copy is synthesized by the release's own script, registers keeping their names.
-$(ECO_LLR_STAMPS)/llr_synth.sum: $(ECO_LLR_WORK)/source.sum
+$(ECO_LLR_STAMPS)/llr_synth.sum: $(ECO_LLR_WORK)/rtl.sum
 $(ECO_LLR_STAMPS)/llr_synth.done: $(ECO_LLR_STAMPS)/llr_synth.sum $(ECO_LLR_SOURCE)/design.json
 	rm -f $(ECO_LLR_RESULTS)/clock_period.txt
 	$(ECO_LLR_ORFS) VERILOG_FILES="$(sort $(abspath $(wildcard $(ECO_LLR_SOURCE)/rtl/*.v)))" \

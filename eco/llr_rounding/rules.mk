@@ -39,5 +39,10 @@ $(ECO_LLR_SOURCE)/design.json: $(ECO_LLR_WORK)/source.sum
 	mv $(ECO_LLR_SOURCE).new/design.json.tmp $(ECO_LLR_SOURCE).new/design.json
 	mv $(ECO_LLR_SOURCE).new $(ECO_LLR_SOURCE)
 
+# The patched RTL has a sum of its own, which the copy's synthesis follows, so that a change to the
+# bench, the model or the test cases rebuilds the copy and not the database.
+$(ECO_LLR_WORK)/rtl.sum: $(ECO_LLR_SOURCE)/design.json FORCE
+	@cd $(ECO_LLR_SOURCE) && sha256sum rtl/*.v > $(CURDIR)/$@.$$$$ \
+		&& if cmp -s $(CURDIR)/$@.$$$$ $(CURDIR)/$@; then rm $(CURDIR)/$@.$$$$; else mv $(CURDIR)/$@.$$$$ $(CURDIR)/$@; fi
 
 include $(ECO_LLR)/database.mk
