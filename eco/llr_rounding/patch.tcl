@@ -345,6 +345,138 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
+
+# held wires on the new cells' shapes
+# A new cell stands in a gap of the frozen placement, under wires that were routed before it was
+# there, and ASAP7's cells have pins on M2 as well as M1. A held wire that overlaps a pin or
+# obstruction of a new cell on a routing or cut layer, or lies closer to it than the layer's
+# spacing, is removed too, and its net is routed again from its guides: the held route keeps such a
+# wire as it stands and does not report it (run e04: an M2 wire of _012989_ on the M2 pin of
+# u_demapper_b.llr1000466, which sign-off found as a short).
+# The new cells' shapes go into bins of one micron on each layer.
+proc cell_box {inst box} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set origin [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    switch [$inst getOrient] {
+        R0 {}
+        MX {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+        }
+        MY {
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        }
+        R180 {
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}] [expr {$height - $y2}] \
+                [expr {$height - $y1}]] x1 x2 y1 y2
+        }
+        default {
+            utl::error FLW 981 "[$inst getName] stands in orientation [$inst getOrient], which\
+                the check of held wires does not take"
+        }
+    }
+    return [list [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] \
+        [expr {[$origin xMin] + $x2}] [expr {[$origin yMin] + $y2}]]
+}
+set bin 1000
+set cell_shapes [dict create]
+set shape_count 0
+foreach inst $added {
+    set boxes [[$inst getMaster] getObstructions]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+    }
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+            continue
+        }
+        set space [$layer getSpacing]
+        lassign [cell_box $inst $box] x1 y1 x2 y2
+        set shape [list [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] \
+            [expr {$y2 + $space}]]
+        for {set bx [expr {($x1 - $space) / $bin}]} {$bx <= ($x2 + $space) / $bin} {incr bx} {
+            for {set by [expr {($y1 - $space) / $bin}]} {$by <= ($y2 + $space) / $bin} {incr by} {
+                dict lappend cell_shapes [$layer getName],$bx,$by $shape
+            }
+        }
+        incr shape_count
+    }
+}
+proc on_cell_shape {layer x1 y1 x2 y2} {
+    for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+        for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+            if {![dict exists $::cell_shapes $layer,$bx,$by]} {
+                continue
+            }
+            foreach shape [dict get $::cell_shapes $layer,$bx,$by] {
+                lassign $shape a b c d
+                if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+# A via's boxes are kept from the corner of its bounding box, where the wire's shape gives it.
+proc via_boxes {via} {
+    if {![dict exists $::via_boxes [$via getName]]} {
+        set boxes [$via getBoxes]
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        dict set ::via_boxes [$via getName] [lmap box $boxes {list [[$box getTechLayer] getName] \
+            [expr {[$box xMin] - $x0}] [expr {[$box yMin] - $y0}] [expr {[$box xMax] - $x0}] \
+            [expr {[$box yMax] - $y0}]}]
+    }
+    return [dict get $::via_boxes [$via getName]]
+}
+set via_boxes [dict create]
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set on_cells 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+        continue
+    }
+    set hit 0
+    $path_iterator begin [$net getWire]
+    while {!$hit && [$path_iterator getNextPath $path]} {
+        while {!$hit && [$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach box [via_boxes $via] {
+                    lassign $box layer x1 y1 x2 y2
+                    if {[on_cell_shape $layer [expr {[$shape xMin] + $x1}] [expr {[$shape yMin] + $y1}] \
+                        [expr {[$shape xMin] + $x2}] [expr {[$shape yMin] + $y2}]]} {
+                        set hit 1
+                    }
+                }
+            } elseif {[on_cell_shape [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax]]} {
+                set hit 1
+            }
+        }
+    }
+    if {$hit} {
+        dict set changed [$net getName] $net
+        incr on_cells
+        utl::info FLW 982 "[$net getName]: a held wire on a new cell's shape, routed again"
+    }
+}
+utl::info FLW 983 "$shape_count shapes of [llength $added] new cells: $on_cells held nets have wires on them"
+
 set destroyed 0
 dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
