@@ -175,7 +175,7 @@ Ports                                                 Input   Output  Clock  Mar
 ``re_a_*``, ``re_b_*``, ``rst_core_n``                360 ps  360 ps  core   26 ps
 ``wl_*``                                              450 ps  450 ps  core   28 ps
 ``dq_*``                                              410 ps  410 ps  core   33 ps
-``apb_*``                                             4 ns    4 ns    pclk   46 ps
+``apb_*``                                             4 ns    4 ns    pclk   48 ps
 ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``    30%     30%     core   29 ps
 ``scan_in[15]``, ``scan_out[15]``                     30%     30%     pclk   16 ps
 ====================================================  ======  ======  =====  ======
@@ -189,6 +189,9 @@ The margin stands in for the block's on-chip variation, which the views do not c
 The top adds it to the setup and the hold time of every input that it times through a view, and at every output it adds it to the clock-to-output time for setup and takes it off for hold.
 Each margin covers the largest amount by which a port of its row reads better through the view than in flat timing with the block's derates (5% on cells and nets, 10% on the macros), over setup and hold at SS and FF in both modes, rounded up to the next ps.
 The views run of release 1.0.1 on the database of run r15 measured them (see Timing views against flat timing).
+The APB row's margin was 46 ps up to release 1.0.1 and is 48 ps from release 1.1 on.
+Release 1.1's views (run e05) read 47.4 ps of input setup at ``apb_paddr[3]`` at SS in both modes, because the rounding patch's new wires run beside that port's 139 um route on M5 and raise its coupling capacitance from 9.2 to 13.5 fF.
+Every other row of release 1.1 stays within its margin, and release 1.0's views are within the new one.
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
