@@ -114,4 +114,5 @@ CI
 Not run
 -------
 
-Release 1.0's stages were not rebuilt in this run, and release 1.0's views were not written again after the margin change.
+Release 1.0's stages were not rebuilt in this run.
+After the margin change, ``make check-views`` wrote release 1.0's views again from this build's release 1.0 database and passed every check, the APB row at 45.23 ps against its 48 ps.
