@@ -134,15 +134,13 @@ include flow/eco.mk
 # hand-off views of the final database
 include flow/views.mk
 
-include eco/llr_rounding/rules.mk
-
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # continuous integration: the model and function checks beside the flow through global placement,
 # then the placed database's own checks beside the early sign-off
 CI_OUT := build/ci
-CI_CHECKS := model proof function llr flow early
+CI_CHECKS := model proof function flow early
 CI_JOBS ?= 8
 
 # CI places in a folder of its own and without the routability and timing-driven modes, which take
@@ -154,7 +152,7 @@ CI_FLOW := FLOW_WORK=$(CURDIR)/$(CI_OUT)/flow GPL_ROUTABILITY_DRIVEN=0 GPL_TIMIN
 
 ci:
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.result
-	@$(MAKE) --no-print-directory ci-run-model ci-run-proof ci-run-function ci-run-llr & checks=$$!; \
+	@$(MAKE) --no-print-directory ci-run-model ci-run-proof ci-run-function & checks=$$!; \
 		$(MAKE) --no-print-directory ci-placed; wait $$checks
 	@passed=$$(grep -l '^pass' $(CI_OUT)/*.result | wc -l); failed=$$(($(words $(CI_CHECKS)) - passed)); \
 		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -188,10 +186,6 @@ ci-proof:
 # signoff ends in PARTIAL or OPEN with exit 0 when every failure is listed as pending
 ci-function:
 	signoff run signoff/kahala_demap.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-
-# the symmetric-rounding ECO's configuration on its patched copy of the sources
-ci-llr: eco-llr-source
-	signoff run signoff/kahala_demap_llr.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/llr
 
 ci-early: $(STAMPS)/globalplace.done
 	signoff run signoff/kahala_demap.toml -j $(CI_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early

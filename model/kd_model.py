@@ -135,7 +135,9 @@ def distance_term(v, level, thresholds):
 
 
 def scale_llr(term, scale):
-    return saturate((term * scale) >> SCALE_SHIFT, -LLR_LIMIT, LLR_LIMIT)
+    product = term * scale
+    rounded = (product + (1 << (SCALE_SHIFT - 1)) - (product < 0)) >> SCALE_SHIFT
+    return saturate(rounded, -LLR_LIMIT, LLR_LIMIT)
 
 
 def demap(symbol_i, symbol_q, scale, qm):

@@ -3,6 +3,7 @@ import math
 import pathlib
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
@@ -105,15 +106,20 @@ def test_thresholds_from_standard():
 
 
 def test_demap_hand_worked():
-    # 64QAM, I = 3000, Q = -500, scale 64: terms 3000, -500, -472, 2028, 792, -764
-    expect(km.demap(3000, -500, 64, 2), [46, -8, -8, 31, 12, -12])
+    # 64QAM, I = 3000, Q = -500, scale 64: terms 3000, -500, -472, 2028, 792, -764,
+    # which scale to 46.875, -7.8125, -7.375, 31.6875, 12.375 and -11.9375
+    expect(km.demap(3000, -500, 64, 2), [47, -8, -7, 32, 12, -12])
 
     # 256QAM on I = 700: terms 700, 1813, -556, 72 at scale 4096
     expect(km.demap(700, 0, 4096, 3)[0::2], [127, 127, -127, 72])
 
 
-def test_demap_floor_and_saturation():
-    expect(km.demap(-1, 1, 1, 0), [-1, 0])
+def test_demap_rounding_and_saturation():
+    expect(km.demap(-1, 1, 1, 0), [0, 0])
+    expect(km.demap(-1, 1, 2047, 0), [0, 0])
+    expect(km.demap(-1, 1, 2048, 0), [-1, 1])
+    expect(km.demap(-3, 3, 2048, 0), [-2, 2])
+    expect(km.demap(-255, 253, 2048, 0), [-127, 127])
     expect(km.demap(-128, 128, 4096, 0), [-127, 127])
     expect(km.demap(-32768, 32767, 65535, 0), [-127, 127])
     expect(km.demap(-32768, -32768, 65535, 3), [-127, -127, -127, -127, -127, -127, -127, -127])
@@ -125,6 +131,26 @@ def test_demap_floor_and_saturation():
             extremes.update(km.demap(v, -v - 1, 65535, qm))
     expect_true(min(extremes) == -127 and max(extremes) == 127,
                 f"LLR range {min(extremes)} to {max(extremes)}")
+
+
+def rounded_to_nearest(term, scale):
+    # ties away from zero, in exact fractions
+    value = Fraction(term * scale, 1 << km.SCALE_SHIFT)
+    magnitude = math.floor(abs(value) + Fraction(1, 2))
+    return max(-km.LLR_LIMIT, min(km.LLR_LIMIT, magnitude if value >= 0 else -magnitude))
+
+
+def test_llr_rounding_is_odd():
+    generator = random.Random(5)
+    scales = [0, 1, 2047, 2048, 2049, 4095, 4096, 65535] + [generator.randrange(1 << 16) for _ in range(200)]
+    for scale in scales:
+        terms = [0, 1, 2, 3, 2047, 2048, 32767, 32768] + [generator.randrange(1 << 15) for _ in range(50)]
+        for term in terms:
+            for signed in (term, -term):
+                expect_true(km.scale_llr(signed, scale) == rounded_to_nearest(signed, scale),
+                            f"term {signed} at scale {scale} gives {km.scale_llr(signed, scale)}")
+            expect_true(km.scale_llr(-term, scale) == -km.scale_llr(term, scale),
+                        f"term {term} at scale {scale} is not odd")
 
 
 def test_equalizer_products():
@@ -333,9 +359,9 @@ def test_undefined_streams_raise():
 def test_wrong_expectation_is_reported():
     # a deliberately wrong expected value must be caught by the comparison used everywhere above
     observed = km.demap(3000, -500, 64, 2)
-    wrong = [46, -8, -7, 31, 12, -12]
+    wrong = [47, -8, -8, 32, 12, -12]
     problem = km.first_mismatch(wrong, observed)
-    expect_true(problem == "item 2: expected -7, observed -8", f"comparison returned {problem!r}")
+    expect_true(problem == "item 2: expected -8, observed -7", f"comparison returned {problem!r}")
     try:
         expect(observed, wrong)
     except Mismatch:

@@ -148,15 +148,24 @@ module kd_demapper (
         end
     endfunction
 
-    // sat127(floor(x / 2^12))
+    // sat127(floor((x + 2^11 - s) / 2^12)), s = 1 for a negative x
+    // The rounding increment goes into the quotient's low byte alone, beside the range check, so
+    // that no carry ripples through the upper bits of the late sum. A positive x rounds up from
+    // half an LSB, a negative one only above it, and quotients of 127 and -128 saturate either way.
     /* verilator lint_off UNUSEDSIGNAL */
     function [7:0] llr_of;
         input [32:0] x;
         reg   [20:0] quotient;
+        reg   [7:0]  up_positive;
+        reg   [7:0]  up_negative;
         begin
-            quotient = x[32:12];
-            if ((quotient[20:7] == 14'h0000) || ((quotient[20:7] == 14'h3fff) && (quotient[6:0] != 7'd0))) begin
-                llr_of = quotient[7:0];
+            quotient    = x[32:12];
+            up_positive = quotient[7:0] + {7'd0, x[11]};
+            up_negative = quotient[7:0] + {7'd0, x[11] & (x[10:0] != 11'd0)};
+            if ((quotient[20:7] == 14'h0000) && (quotient[6:0] != 7'h7f)) begin
+                llr_of = up_positive;
+            end else if ((quotient[20:7] == 14'h3fff) && (quotient[6:0] != 7'd0)) begin
+                llr_of = up_negative;
             end else if (quotient[20]) begin
                 llr_of = 8'h81;
             end else begin
@@ -188,10 +197,12 @@ module kd_demapper (
 
     wire [32:0] d0i = {s1_pi_q[31], s1_pi_q};
     wire [32:0] d0q = {s1_pq_q[31], s1_pq_q};
-    wire [32:0] d1i = minus_abs({5'd0, s1_t1_q}, d0i);
-    wire [32:0] d1q = minus_abs({5'd0, s1_t1_q}, d0q);
-    wire [32:0] d2i = minus_abs({6'd0, t2_scaled}, d1i);
-    wire [32:0] d2q = minus_abs({6'd0, t2_scaled}, d1q);
+    // The terms keep their nets in synthesis, so that the rounding reads them as release 1.0's
+    // netlist does and the functional ECO's cones start at the terms.
+    (* keep *) wire [32:0] d1i = minus_abs({5'd0, s1_t1_q}, d0i);
+    (* keep *) wire [32:0] d1q = minus_abs({5'd0, s1_t1_q}, d0q);
+    (* keep *) wire [32:0] d2i = minus_abs({6'd0, t2_scaled}, d1i);
+    (* keep *) wire [32:0] d2q = minus_abs({6'd0, t2_scaled}, d1q);
 
     wire s3_advance;
 
@@ -228,8 +239,8 @@ module kd_demapper (
     reg        s3_parity_q;
     reg [63:0] s3_llr_q;
 
-    wire [32:0] d3i = minus_abs({7'd0, s2_t3_q}, s2_d2i_q);
-    wire [32:0] d3q = minus_abs({7'd0, s2_t3_q}, s2_d2q_q);
+    (* keep *) wire [32:0] d3i = minus_abs({7'd0, s2_t3_q}, s2_d2i_q);
+    (* keep *) wire [32:0] d3q = minus_abs({7'd0, s2_t3_q}, s2_d2q_q);
 
     wire [1:0] s2_qm = s2_parity_q ? set1_qm : set0_qm;
     // lanes below Qm carry LLRs

@@ -33,6 +33,7 @@ module kahala_demap_tb;
     localparam int MAX_BLOCKS  = 1024;
     localparam int MAX_BEATS   = 8192;
     localparam int MAX_SCRIPT  = 1024;
+    localparam int MAX_PAIRS   = 4096;
     localparam int MAX_HOLDS   = 16;
     localparam int STALL_LIMIT = 40000;
     localparam int POLL_LIMIT  = 400;
@@ -45,6 +46,8 @@ module kahala_demap_tb;
     int    seed = 1;
     bit    verbose = 1'b0;
     string folder;
+    string case_files [10] = '{"script.hex", "re_a.hex", "re_b.hex", "loads.hex", "blocks_a.hex", "blocks_b.hex",
+                               "beats_a.hex", "beats_b.hex", "pairs_a.hex", "pairs_b.hex"};
 
     // ports
     logic         clk_core = 1'b0;
@@ -128,11 +131,16 @@ module kahala_demap_tb;
     logic [143:0] beat_a_mem  [0:MAX_BEATS-1];
     logic [143:0] beat_b_mem  [0:MAX_BEATS-1];
     logic [95:0]  script_mem  [0:MAX_SCRIPT-1];
+    logic [59:0]  pair_a_mem  [0:MAX_PAIRS-1];
+    logic [59:0]  pair_b_mem  [0:MAX_PAIRS-1];
+    logic [127:0] seen_a_mem  [0:MAX_BEATS-1];
+    logic [127:0] seen_b_mem  [0:MAX_BEATS-1];
 
     int re_total [2];
     int load_total;
     int block_total [2];
     int beat_total [2];
+    int pair_total [2];
     longint watchdog_limit;
 
     // bench state
@@ -190,6 +198,7 @@ module kahala_demap_tb;
     int  block_carrier;
     int  block_index;
     int  block_offset;
+    int  pair_next [2];
 
     bit     rate_armed [2];
     int     rate_symbols [2];
@@ -284,6 +293,41 @@ module kahala_demap_tb;
         return optional_block(carrier, block_total[carrier] - 1);
     endfunction
 
+    function automatic logic [59:0] pair_word(int carrier, int index);
+        return carrier == 0 ? pair_a_mem[index] : pair_b_mem[index];
+    endfunction
+
+    function automatic logic [127:0] seen_word(int carrier, int index);
+        return carrier == 0 ? seen_a_mem[index] : seen_b_mem[index];
+    endfunction
+
+    function automatic int lane_value(logic [127:0] llr, int lane);
+        logic signed [7:0] value = llr[8*lane +: 8];
+        return int'(value);
+    endfunction
+
+    // the cases lie beside the bench's own folder, since a run starts from the project's root and a patched
+    // copy of the bench must read the vectors generated in that copy
+    function automatic string case_root();
+        string path = `__FILE__;
+        int slashes = 0;
+        for (int k = path.len() - 1; k >= 0; k--)
+            if (path[k] == "/") begin
+                slashes++;
+                if (slashes == 2)
+                    return {path.substr(0, k), "tests/cases/"};
+            end
+        return "tests/cases/";
+    endfunction
+
+    function automatic bit readable(string name);
+        int handle = $fopen(name, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
     function automatic string describe(logic [15:0] tag, logic [127:0] llr);
         return $sformatf("tag 0x%04x (carrier %0d first %0d last %0d valid %0d cb %0d parity %0d) llr 0x%032x",
                          tag, tag[0], tag[1], tag[2], tag[7:3], tag[14:8], tag[15], llr);
@@ -293,6 +337,7 @@ module kahala_demap_tb;
     task automatic take_beat(logic [127:0] llr, logic [15:0] tag);
         int carrier = int'(tag[0]);
         int index;
+        int beat;
         logic [143:0] expected;
 
         for (int lane = 0; lane < 16; lane++)
@@ -328,7 +373,12 @@ module kahala_demap_tb;
             block_offset = 0;
         end
 
-        expected = beat_word(carrier, block_start(carrier, block_index) + block_offset);
+        beat = block_start(carrier, block_index) + block_offset;
+        check_pairs(carrier, beat, llr);
+        if (failed)
+            return;
+
+        expected = beat_word(carrier, beat);
         if (expected != {tag, llr}) begin
             $display("expected %s", describe(expected[143:128], expected[127:0]));
             $display("observed %s", describe(tag, llr));
@@ -345,6 +395,48 @@ module kahala_demap_tb;
             received_blocks[carrier]++;
             if (verbose)
                 $display("block %0d of %s done at core cycle %0d", block_index, carrier_name(carrier), cycle);
+        end
+    endtask
+
+    // LLR(-x) = -LLR(x) at the demapper, for pairs of LLRs whose terms are exact negations under one scale
+    // the descrambler negates exactly, so the two lanes must be opposite where their scrambling bits agree and
+    // equal where they differ, and the pairs come sorted by their later beat
+    task automatic check_pairs(int carrier, int index, logic [127:0] llr);
+        logic [59:0] pair;
+        int first_beat;
+        int first_lane;
+        int second_beat;
+        int second_lane;
+        int first;
+        int second;
+        int expected;
+
+        if (carrier == 0)
+            seen_a_mem[index] = llr;
+        else
+            seen_b_mem[index] = llr;
+        while (pair_next[carrier] < pair_total[carrier]) begin
+            pair = pair_word(carrier, pair_next[carrier]);
+            first_beat = int'(pair[59:36]);
+            first_lane = int'(pair[35:32]);
+            second_beat = int'(pair[31:8]);
+            second_lane = int'(pair[7:4]);
+            if (second_beat > index)
+                return;
+            if (second_beat < index) begin
+                fail($sformatf("symmetry pair %0d of %s passed unchecked at beat %0d", pair_next[carrier], carrier_name(carrier), second_beat));
+                return;
+            end
+            first = lane_value(seen_word(carrier, first_beat), first_lane);
+            second = lane_value(llr, second_lane);
+            expected = pair[0] ? -first : first;
+            if (second != expected) begin
+                fail($sformatf("LLR(-x) = -LLR(x) fails at the demapper of %s: lane %0d of beat %0d is %0d, so lane %0d of beat %0d should be %0d, not %0d%s",
+                               carrier_name(carrier), first_lane, first_beat, first, second_lane, second_beat, expected, second,
+                               pair[0] ? "" : " (the descrambler negates one of them)"));
+                return;
+            end
+            pair_next[carrier]++;
         end
     endtask
 
@@ -656,6 +748,9 @@ module kahala_demap_tb;
         if (load_count != load_total)
             fail($sformatf("only %0d of %0d loads were taken", load_count, load_total));
         for (int c = 0; c < 2; c++)
+            if (pair_next[c] != pair_total[c])
+                fail($sformatf("only %0d of %0d symmetry pairs of %s were checked", pair_next[c], pair_total[c], carrier_name(c)));
+        for (int c = 0; c < 2; c++)
             if (rate_armed[c]) begin
                 if (rate_t0[c] < 0 || rate_t1[c] <= rate_t0[c])
                     fail($sformatf("rate window of %s never closed", carrier_name(c)));
@@ -669,6 +764,8 @@ module kahala_demap_tb;
         $display("FIGURE cycles %0d", cycle - release_cycle);
         $display("blocks %0d of A and %0d of B, beats %0d and %0d", received_blocks[0], received_blocks[1],
                  received_beats[0], received_beats[1]);
+        if (pair_total[0] + pair_total[1] > 0)
+            $display("symmetry pairs %0d of A and %0d of B", pair_next[0], pair_next[1]);
         if (!failed)
             $display("BENCH PASS");
         stopped = 1'b1;
@@ -795,6 +892,8 @@ module kahala_demap_tb;
             re_total[c] = 0;
             block_total[c] = 0;
             beat_total[c] = 0;
+            pair_total[c] = 0;
+            pair_next[c] = 0;
             re_count[c] = 0;
             re_limit[c] = 0;
             re_mode[c] = 0;
@@ -860,7 +959,10 @@ module kahala_demap_tb;
         if (apb_random == 0)
             apb_random = 1;
 
-        folder = {"tests/cases/", test, "/"};
+        folder = {case_root(), test, "/"};
+        foreach (case_files[k])
+            if (!readable({folder, case_files[k]}))
+                fail({"no file ", folder, case_files[k]});
         for (int k = 0; k < MAX_SCRIPT; k++)
             script_mem[k] = '0;
         $readmemh({folder, "script.hex"}, script_mem);
@@ -871,6 +973,8 @@ module kahala_demap_tb;
         $readmemh({folder, "blocks_b.hex"}, block_b_mem);
         $readmemh({folder, "beats_a.hex"}, beat_a_mem);
         $readmemh({folder, "beats_b.hex"}, beat_b_mem);
+        $readmemh({folder, "pairs_a.hex"}, pair_a_mem);
+        $readmemh({folder, "pairs_b.hex"}, pair_b_mem);
         for (int k = 0; k < MAX_SCRIPT; k++) begin
             word = script_mem[k];
             if (word[95:88] == SIZE[7:0])
@@ -883,6 +987,8 @@ module kahala_demap_tb;
                     5: beat_total[0] = int'(word[63:32]);
                     6: beat_total[1] = int'(word[63:32]);
                     7: watchdog_limit = longint'(word[63:32]);
+                    8: pair_total[0] = int'(word[63:32]);
+                    9: pair_total[1] = int'(word[63:32]);
                     default: ;
                 endcase
         end
