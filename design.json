@@ -73,7 +73,11 @@
       "+test=slot_edges",
       "+test=saturation",
       "+test=pages",
-      "+test=apb"
+      "+test=apb",
+      "+test=stray_last_a",
+      "+test=stray_last_b",
+      "+test=desc_stall_a",
+      "+test=desc_stall_b"
     ]
   },
   "spec": "doc/specification.rst",

@@ -342,6 +342,7 @@ module kahala_demap #(
     kd_re_fifo u_re_fifo_a (
         .clk_core     (clk_core),
         .clk_car      (clk_car_a),
+        .rst_core     (rst_core),
         .car_rst      (car_rst_a),
         .car_rst_next (car_rst_next_a),
         .re_valid     (re_a_valid),
@@ -495,6 +496,7 @@ module kahala_demap #(
     kd_re_fifo u_re_fifo_b (
         .clk_core     (clk_core),
         .clk_car      (clk_car_b),
+        .rst_core     (rst_core),
         .car_rst      (car_rst_b),
         .car_rst_next (car_rst_next_b),
         .re_valid     (re_b_valid),

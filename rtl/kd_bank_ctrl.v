@@ -532,9 +532,30 @@ module kd_bank_ctrl (
     assign desc_high = desc_free[3] ? 2'd3 : (desc_free[2] ? 2'd2 : (desc_free[1] ? 2'd1 : 2'd0));
     assign settled = changed == 2'b00;
 
+    // the last free descriptor is kept for a carrier with neither a filling block nor a
+    // complete block behind the drain, so that a carrier with blocks waiting is the one
+    // that stalls. the flags are a cycle old, which settled makes current
+    wire       desc_last;
+    wire [3:1] queued_b;
+    reg        lend_a;
+    reg        lend_b;
+
+    assign desc_last = desc_any & (desc_low == desc_high);
+
+    generate
+        for (position = 1; position < 4; position = position + 1) begin : queued
+            assign queued_b[position] = order_valid[position] & carrier_q[order_desc[position]];
+        end
+    endgenerate
+
+    always @(posedge clk_core) begin
+        lend_a <= filling_b | (|queued_b);
+        lend_b <= filling_a | (|(order_valid[3:1] & ~queued_b));
+    end
+
     // carrier A first, then B against what is left
-    assign admit_a = admit_request_a & (&waiting_a) & settled & room_a & desc_any;
-    assign admit_b = admit_request_b & (&waiting_b) & settled & (admit_a ? room_b_after_a : room_b) & desc_any & !(admit_a & (desc_low == desc_high));
+    assign admit_a = admit_request_a & (&waiting_a) & settled & room_a & desc_any & (!desc_last | lend_a);
+    assign admit_b = admit_request_b & (&waiting_b) & settled & (admit_a ? room_b_after_a : room_b) & desc_any & (!desc_last | lend_b) & !(admit_a & desc_last);
     assign admit_desc_a = desc_low;
     assign admit_desc_b = desc_high;
 

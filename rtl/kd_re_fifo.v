@@ -1,6 +1,7 @@
 module kd_re_fifo (
     input  wire        clk_core,
     input  wire        clk_car,
+    input  wire        rst_core,
     input  wire        car_rst,
     input  wire        car_rst_next,
     input  wire        re_valid,
@@ -49,9 +50,12 @@ module kd_re_fifo (
     wire in_store   = in_valid_q & ~car_rst & in_in_slot & (~in_dmrs | in_flag);
     // discarded between slots and in reset
     wire in_discard = in_valid_q & (car_rst | ~in_in_slot);
-    // report a discarded last-of-slot RE only until the first store or report after a
-    // reset, since it ends the weights of the interrupted slot and a stray one must not
-    wire in_dropped_last = in_discard & in_last & (car_rst | interrupted_q);
+    // a carrier reset interrupts a slot when the write side is inside one or the RE it
+    // discards opens one. rst_core empties the weights and interrupts nothing
+    wire reset_interrupts = car_rst & ~rst_core & (~seek_q | (in_valid_q & in_first));
+    // a discarded last-of-slot RE is reported only for an interrupted slot, until the first
+    // store or report after the reset, since it ends that slot's weights and a stray one must not
+    wire in_dropped_last = in_discard & in_last & ~rst_core & (reset_interrupts | interrupted_q);
 
     wire [3:0] write_ptr_next = write_ptr_q + {3'd0, in_store};
 
@@ -74,7 +78,7 @@ module kd_re_fifo (
             ready_q        <= 1'b0;
             write_ptr_q    <= 4'd0;
             seek_q         <= 1'b1;
-            interrupted_q  <= 1'b1;
+            interrupted_q  <= (interrupted_q | reset_interrupts) & ~rst_core & ~in_dropped_last;
             last_written_q <= 1'b0;
             last_dropped_q <= in_dropped_last;
             not_empty_q    <= 1'b0;

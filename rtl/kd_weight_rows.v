@@ -30,7 +30,6 @@ module kd_weight_rows #(
     reg [4:0]      credit_q;
     reg [3:0]      pending_last_q;
     reg            pass_seen_q;
-    reg            after_core_q;
     reg            ack_q;
     reg            read_go_q;
     reg            read_capture_q;
@@ -39,9 +38,7 @@ module kd_weight_rows #(
 
     // slot ends
     wire pass_now = (wt_pass != pass_seen_q) & ~car_rst;
-    // a discarded last-of-slot RE ends nothing after rst_core, which has already
-    // emptied the weights of the slot it interrupted
-    wire dropped  = last_dropped & ~after_core_q;
+    wire dropped  = last_dropped;
     // a carrier reset clears the written last-of-slot REs that had not passed the
     // fetch, so each ends its slot here, counting one still reported as written
     wire [4:0] reset_ends = car_rst ? ({1'b0, pending_last_q} + {4'd0, last_written}) : 5'd0;
@@ -68,16 +65,6 @@ module kd_weight_rows #(
     wire load_in_range = ({1'b0, load_addr} < ROWS);
     wire [ROWS-1:0] load_bit = {{(ROWS-1){1'b0}}, load_in_range} << load_addr;
     wire [ROWS-1:0] kept_bits = close_now ? {ROWS{1'b0}} : row_valid_q;
-
-    // the fifo reports the interrupted slot's last-of-slot RE only before it stores an RE,
-    // so the first sign of a stored RE ends the core reset state
-    always @(posedge clk_core) begin
-        if (rst_core) begin
-            after_core_q <= 1'b1;
-        end else if ((wt_req != ack_q) | pass_now | last_written | last_dropped) begin
-            after_core_q <= 1'b0;
-        end
-    end
 
     // ends run ahead of the weights only through resets or slots of DMRS markers
     // alone, so the credit count saturates at 31

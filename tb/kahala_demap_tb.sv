@@ -28,7 +28,7 @@ module kahala_demap_tb;
     localparam int SIZE        = 8'h70;
     localparam int END         = 8'h7F;
 
-    localparam int MAX_RES     = 8192;
+    localparam int MAX_RES     = 16384;
     localparam int MAX_LOADS   = 2048;
     localparam int MAX_BLOCKS  = 1024;
     localparam int MAX_BEATS   = 8192;
@@ -721,6 +721,44 @@ module kahala_demap_tb;
                            carrier_name(carrier), cycles, limit, re_count[carrier], re_limit[carrier]));
     endtask
 
+    function automatic string ready_state(int carrier);
+        return $sformatf("re_%s_ready low for the last %0d core cycles", carrier == 0 ? "a" : "b", ready_low_run[carrier]);
+    endfunction
+
+    // waits with a limit in core cycles, none at 0
+    task automatic wait_res(int carrier, int count, int limit);
+        for (int k = 0; re_count[carrier] < count; k++) begin
+            if (limit > 0 && k == limit) begin
+                fail($sformatf("only %0d of %0d REs of %s were taken within %0d core cycles (%s)", re_count[carrier], count,
+                               carrier_name(carrier), limit, ready_state(carrier)));
+                return;
+            end
+            core_wait();
+        end
+    endtask
+
+    task automatic wait_loads(int count, int limit);
+        for (int k = 0; load_count < count; k++) begin
+            if (limit > 0 && k == limit) begin
+                fail($sformatf("only %0d of %0d loads were taken within %0d core cycles", load_count, count, limit));
+                return;
+            end
+            core_wait();
+        end
+    endtask
+
+    task automatic wait_blocks(int carrier, int count, int limit);
+        for (int k = 0; next_block[carrier] < count; k++) begin
+            if (limit > 0 && k == limit) begin
+                fail($sformatf("only %0d of %0d blocks of %s left the decoder queue within %0d core cycles (%0d of %0d REs taken, %s)",
+                               next_block[carrier], count, carrier_name(carrier), limit, re_count[carrier], re_limit[carrier],
+                               ready_state(carrier)));
+                return;
+            end
+            core_wait();
+        end
+    endtask
+
     task automatic core_reset(int cycles);
         core_reset_request = cycles;
         core_wait();
@@ -786,10 +824,10 @@ module kahala_demap_tb;
             SIZE: ;
             RE_LIMIT: re_limit[a] = int'(b);
             WL_LIMIT: load_limit = int'(b);
-            WAIT_RE: while (re_count[a] < int'(b)) core_wait();
-            WAIT_WL: while (load_count < int'(b)) core_wait();
+            WAIT_RE: wait_res(a, int'(b), int'(c));
+            WAIT_WL: wait_loads(int'(b), int'(c));
             WAIT_CORE: repeat (b) core_wait();
-            WAIT_BLOCKS: while (next_block[a] < int'(b)) core_wait();
+            WAIT_BLOCKS: wait_blocks(a, int'(b), int'(c));
             WAIT_DONE: begin
                 while (!carrier_done(0) || !carrier_done(1) || in_block)
                     core_wait();

@@ -58,12 +58,16 @@ CARRIER_NAME = "AB"
 SHADOW_RESET = SlotConfig(qm=0, layers=1, c_init=0, cb_count=0, e_small=0, e_large=0, n_small=0)
 
 # bench capacities, kept in step with the memories of the bench
-MAX_RES = 8192
+MAX_RES = 16384
 MAX_LOADS = 2048
 MAX_BLOCKS = 1024
 MAX_BEATS = 8192
 MAX_SCRIPT = 1024
 MAX_PAIRS = 4096
+
+
+def within(limit):
+    return f" within {limit} core cycles" if limit else ""
 
 
 class SlotPlan:
@@ -123,17 +127,18 @@ class Run:
     def wl_limit(self, limit):
         self.op(WL_LIMIT, 0, limit, 0, f"loads offered up to {limit}")
 
-    def wait_re(self, carrier, count):
-        self.op(WAIT_RE, carrier, count, 0, f"wait for {count} REs of {CARRIER_NAME[carrier]}")
+    # a limit other than 0 fails the run when the count is not reached within that many core cycles
+    def wait_re(self, carrier, count, limit=0):
+        self.op(WAIT_RE, carrier, count, limit, f"wait for {count} REs of {CARRIER_NAME[carrier]}" + within(limit))
 
-    def wait_wl(self, count):
-        self.op(WAIT_WL, 0, count, 0, f"wait for {count} loads")
+    def wait_wl(self, count, limit=0):
+        self.op(WAIT_WL, 0, count, limit, f"wait for {count} loads" + within(limit))
 
     def wait_core(self, cycles):
         self.op(WAIT_CORE, 0, cycles, 0, f"wait {cycles} core cycles")
 
-    def wait_blocks(self, carrier, count):
-        self.op(WAIT_BLOCKS, carrier, count, 0, f"wait for {count} blocks of {CARRIER_NAME[carrier]}")
+    def wait_blocks(self, carrier, count, limit=0):
+        self.op(WAIT_BLOCKS, carrier, count, limit, f"wait for {count} blocks of {CARRIER_NAME[carrier]}" + within(limit))
 
     def dq_mode(self, mode, probability=256):
         self.op(DQ_MODE, mode, probability, 0, ("dq_ready high", "dq_ready random", "dq_ready low")[mode])
@@ -1296,8 +1301,118 @@ def apb():
     return run
 
 
+# core cycles per carrier cycle, in which a carrier demaps one layer-symbol
+CARRIER_PERIOD = (2, 4)
+
+
+# a slot's blocks leave within its layer-symbols at the carrier's rate, with 2,000 core cycles for the
+# weight fetch, the pipeline and the drain
+def slot_limit(carrier, config):
+    return CARRIER_PERIOD[carrier] * layer_symbols(config) + 2000
+
+
+def send_stray(run, carrier):
+    word = kd_model.pack_re(sample(run.rng), sample(run.rng), 7, 6, False, last=True)
+    run.add_stray(carrier, [word])
+    run.re_limit(carrier, len(run.stream[carrier]))
+    run.wait_re(carrier, len(run.stream[carrier]))
+
+
+def load_rows(run, carrier, spec):
+    loads = run.load(carrier, spec.weights)
+    run.wl_limit(loads[1])
+    run.wait_wl(loads[1], 4000)
+
+
+def demap_slot(run, carrier, spec):
+    plan = run.add_slot(carrier, spec.words, spec.weights)
+    run.re_limit(carrier, plan.end)
+    run.wait_blocks(carrier, len(run.results(carrier)[0]), slot_limit(carrier, spec.config))
+
+
+# each order names a slot that follows a soft reset between slots and then a stray last-of-slot RE.
+# The reset comes once the slot's rows are taken (open) or ahead of them (closed), and early also
+# sends the stray ahead of the rows
+def stray_last(carrier, orders):
+    run = Run(f"stray_last_{'ab'[carrier]}", 121 + carrier)
+    rng = run.rng
+    config = make_config(rng, 1, 2, 2, 1, 960, 1024)
+    run.configure(carrier, config)
+    run.commit(carrier)
+    specs = [make_spec(run, carrier, config, prb_first=rng.randrange(100), symbol=k) for k in range(len(orders) + 3)]
+
+    load_rows(run, carrier, specs[0])
+    demap_slot(run, carrier, specs[0])
+
+    for order, spec in zip(orders, specs[1:]):
+        slot = len(run.slots[carrier])
+        if order == "open":
+            load_rows(run, carrier, spec)
+            soft_reset_idle(run, carrier, slot)
+            send_stray(run, carrier)
+        elif order == "closed":
+            soft_reset_idle(run, carrier, slot)
+            load_rows(run, carrier, spec)
+            send_stray(run, carrier)
+        else:
+            soft_reset_idle(run, carrier, slot)
+            send_stray(run, carrier)
+            load_rows(run, carrier, spec)
+        demap_slot(run, carrier, spec)
+
+    # a soft reset inside a slot, whose discarded last-of-slot RE closes its weights for the next slot
+    interrupted, following = specs[-2:]
+    run.load(carrier, interrupted.weights)
+    loads = run.load(carrier, following.weights)
+    plan = run.add_slot(carrier, interrupted.words, interrupted.weights)
+    after = run.add_slot(carrier, following.words, following.weights)
+    run.op(HOLD_CHECK, carrier, loads[0] + 1, plan.end, "the next slot's second load waits for the interrupted slot's last RE")
+    run.wl_limit(len(run.loads))
+    soft_reset_in_slot(run, carrier, plan, 100, len(run.slots[carrier]) - 1, after.end)
+    run.wait_blocks(carrier, len(run.results(carrier)[0]), slot_limit(carrier, config) * 2)
+    run.finish()
+    return run
+
+
+def desc_stall(small):
+    large = 1 - small
+    run = Run(f"desc_stall_{'ab'[small]}", 131 + small)
+    rng = run.rng
+    configs = [None, None]
+    configs[small] = make_config(rng, 0, 1, 127, 0, 256, 256)
+    configs[large] = make_config(rng, 0, 1, 1, 0, 10240, 10240)
+    specs = [make_spec(run, carrier, configs[carrier]) for carrier in (0, 1)]
+    for carrier in (0, 1):
+        run.configure(carrier, configs[carrier])
+        run.commit(carrier)
+        run.load(carrier, specs[carrier].weights)
+    run.wl_limit(len(run.loads))
+    run.wait_wl(len(run.loads))
+
+    # small blocks with dq_ready low until their carrier stops
+    run.dq_mode(2)
+    plan = run.add_slot(small, specs[small].words, specs[small].weights)
+    run.re_limit(small, plan.end)
+    run.stall(small, 400, 8000)
+
+    # the large block completes beside three small ones of one page each. Its REs take one carrier
+    # cycle each, and 1,000 core cycles more cover the weight fetch and the pipeline
+    plan = run.add_slot(large, specs[large].words, specs[large].weights)
+    run.re_limit(large, plan.end)
+    run.wait_re(large, plan.end, CARRIER_PERIOD[large] * layer_symbols(configs[large]) + 1000)
+    run.apb_poll(STATUS, 4 << 12, 7 << 12)
+    pages = math.ceil(configs[large].e_large / 256)
+    run.apb_read(STATUS, 4 << 12 | 128 - 3 - pages, 0x70FF)
+    run.dq_mode(0)
+    run.finish()
+    return run
+
+
 CASE_LIST = [workload, backpressure, reset_core, reset_soft, deinterleave, weights_case, config_case, slot_edges,
-             saturation, pages, apb]
+             saturation, pages, apb,
+             functools.partial(stray_last, 0, ("open", "closed", "early")),
+             functools.partial(stray_last, 1, ("closed", "early", "open")),
+             functools.partial(desc_stall, 0), functools.partial(desc_stall, 1)]
 
 
 def main():
