@@ -50,9 +50,12 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# the soft-bit and weight SRAMs have a typical view only
+# the soft-bit and weight SRAMs have a typical view only, so their arcs and their
+# setup and hold times take 10% in the pessimistic direction of each
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 set core_outside [at_mean_arrival core]
 set pclk_outside [at_mean_arrival pclk]
