@@ -153,6 +153,7 @@ Resets
 ------
 
 Both resets are synchronous and active low, and each needs its clock running.
+At power-up, ``rst_core_n`` stays low until ``apb_presetn`` has been low at a rising edge of ``apb_pclk``, because the core acts on the APB domain's requests as soon as it leaves reset.
 ``rst_core_n`` is registered twice before it reaches the core and carrier registers, and the bench checks that every ready is low from the fourth core edge of it on.
 The bench and the reset simulation hold ``rst_core_n`` low for 20 to 24 core cycles and ``apb_presetn`` for 4 pclk cycles, and shorter pulses are not tested.
 A request written over APB during ``rst_core_n`` is carried out after it (interface specification, Requests that meet).

@@ -68,8 +68,9 @@ Bits        Field
 REs of a slot are sent in symbol order and, within a symbol, in ascending PRB order.
 A DMRS RE without a slot flag is taken and dropped, and one with a flag is taken as a marker that produces no LLR.
 Between slots, that is after any reset and after a last-of-slot RE, REs are taken and discarded until one carries the first-of-slot flag.
-After a reset, the last-of-slot flag of a discarded RE still closes the weights of the slot that the reset interrupted.
-``re_x_ready`` is low during ``rst_core_n`` and during that carrier's soft reset.
+After a carrier soft reset, the last-of-slot flag of a discarded RE still closes the weights of the slot that the reset interrupted.
+After ``rst_core_n``, which empties the weights, it has no effect.
+``re_x_ready`` is low during ``rst_core_n``, and during the carrier's soft reset and for one core cycle after it, 13 core cycles in all.
 
 Weight load
 -----------
@@ -86,11 +87,14 @@ Bits        Field
 ==========  ======================================================
 
 The estimator sends a slot's rows for a carrier with ``wl_first`` high on the first of them.
-That row is held (``wl_ready`` low) while the carrier's previous slot is still open, that is until its last-of-slot RE has passed the weight fetch or been discarded.
-Rows behind it wait too, for either carrier, because loads are taken in order.
+That row is taken into the port register and held there while the carrier's previous slot is still open, that is until its last-of-slot RE has passed the weight fetch or been discarded.
+``wl_ready`` is low for the rows behind it, for either carrier, because loads are taken in order.
 A row sent with ``wl_first`` low while no slot of that carrier is open is taken and discarded.
 An RE waits at the weight fetch until its row has been loaded in the open slot.
-``wl_ready`` is low only during ``rst_core_n`` and while a load is held, and it stays high through a carrier soft reset.
+A DMRS marker does not wait.
+``wl_ready`` is low during ``rst_core_n``, while a load is held, and for single core cycles in which a load waits behind an equalizer read.
+It stays high through a carrier soft reset.
+``rst_core_n`` discards every row taken before it, a held first row included, so after it the estimator sends each slot's rows from its first row.
 
 Decoder queue
 -------------
@@ -108,7 +112,7 @@ Bits      Field
 2         last beat of the block
 7:3       valid LLRs in the beat, 1 to 16
 14:8      code-block index within the slot
-15        slot parity, which alternates from slot to slot
+15        slot parity, which alternates from slot to slot and is 0 for the first slot after ``rst_core_n`` or the carrier's soft reset
 ========  ====================================================
 
 ``dq_valid``, ``dq_llr`` and ``dq_tag`` hold while ``dq_ready`` is low.
@@ -130,15 +134,18 @@ Offset    Name          Access  Fields
 ========  ============  ======  ===========================================================
 +0x00     CTRL          RW      bit 0 COMMIT: writing 1 commits the shadow set, reads 1 until
                                 it is taken in core. bit 1 SOFT_RESET: writing 1 resets the
-                                carrier, reads 1 until the reset has ended
+                                carrier, reads 1 until the reset has ended. Writing both bits
+                                commits the shadow set and then resets the carrier
 +0x04     MOD           RW      bits 1:0 QM (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM), bit 8 LAYERS
                                 (0 one layer, 1 two layers)
 +0x08     CINIT         RW      bits 30:0 c_init
 +0x0C     CB_SIZE       RW      bits 13:0 E_SMALL, bits 29:16 E_LARGE
 +0x10     CB_COUNT      RW      bits 6:0 CB_COUNT, bits 22:16 N_SMALL
-+0x20     BLOCKS        RO      bits 15:0 code blocks queued to the decoder since reset
++0x20     BLOCKS        RO      bits 15:0 code blocks queued to the decoder since reset, wraps
+                                at 16 bits
 +0x24     ERRORS        RO      bits 15:0 layer-symbols discarded beyond the slot's blocks,
-                                bits 31:16 blocks dropped at a short slot's end
+                                bits 31:16 blocks dropped at a short slot's end, each field
+                                stops at 65,535
 ========  ============  ======  ===========================================================
 
 ========  ============  ======  ===========================================================
@@ -160,8 +167,8 @@ Requests that meet
 ==============================================================  ===============================================================
 Case                                                            Outcome
 ==============================================================  ===============================================================
-Weight load and equalizer read on one weight SRAM               The read goes first. The load waits one core cycle.
-Load for a carrier whose previous slot is open (``wl_first``)   Held, with every load behind it, until that slot closes.
+Weight load and equalizer read on one weight SRAM               The read goes first. The load waits one core cycle, and ``wl_ready`` can be low for that cycle.
+Load for a carrier whose previous slot is open (``wl_first``)   Held in the port register, with every load behind it held at the port, until that slot closes.
 Load for a carrier in soft reset                                Taken as usual. Row bits and the slot flag survive the reset.
 A and B staging writes and a drain read on one bank             Drain read first, then carrier A, then carrier B.
 Two blocks complete in one core cycle                           Carrier A's block is queued first.

@@ -22,7 +22,7 @@ B            15 kHz        270          carB     3,636 ps    135
 ===========  ============  ===========  =======  ==========  ===================
 
 Each carrier carries one or two layers from two receive antennas, with QPSK, 16QAM, 64QAM or 256QAM.
-Each carrier demaps one layer-symbol per cycle of its own clock, which is three times its peak allocation.
+Each carrier demaps one layer-symbol per cycle of its own clock with code blocks of eight layer-symbols or more, which is three times its peak allocation.
 The FFT delivers each OFDM symbol in a burst, and the RE FIFO absorbs it.
 
 Data flow
@@ -57,7 +57,9 @@ The ready output is registered, so it is computed with one entry in reserve.
 
 The write side is outside a slot after any reset and after it has stored a last-of-slot RE.
 Outside a slot it accepts and discards REs until one carries the first-of-slot flag.
-After a reset, a discarded RE with the last-of-slot flag still ends its slot's weights (see Weights), because the FFT may go on with the slot that the reset interrupted.
+A carrier soft reset interrupts a slot when the write side is inside it or when the RE that the reset discards carries the first-of-slot flag.
+After a carrier soft reset, the last-of-slot flag of a discarded RE still closes the weights of the slot that the reset interrupted (see Weights), because the FFT may go on with that slot.
+After ``rst_core_n``, which empties the weights, it has no effect.
 After a stored last-of-slot RE, a stray last-of-slot RE is discarded without effect.
 
 Equalizer
@@ -76,11 +78,15 @@ The equalized symbol of layer l is
 with complex products in full precision.
 The antenna samples y0 and y1 are 16-bit signed I and Q, and the weights are 12-bit signed I and Q.
 The sum is at most 30 bits, the division is an arithmetic shift, and sat16 saturates each of I and Q to -32768 to 32767.
-The equalizer has ``EQ_CMULT`` complex multipliers (2 as built: one layer-symbol per carrier cycle).
+``EQ_CMULT`` is 2 as built and may be 1 to 4.
+1 builds one complex multiplier and demaps one layer-symbol every second carrier cycle.
+2 and 3 build two multipliers, and 4 builds four, which equalize both layers of an RE in one step.
+From 2 up each carrier demaps one layer-symbol per carrier cycle, because the demapper and the later stages take one per cycle.
 
 Weights are fetched ahead of need.
 The equalizer looks at the RE behind the one in process, requests its row when it differs from the row held, and keeps two rows (the current and the next), so a row change costs no cycle.
 An RE waits at the fetch until its row has been written for the current slot.
+A DMRS marker does not wait.
 
 Demapper
 ~~~~~~~~
@@ -110,7 +116,7 @@ Modulation  T1      T2      T3
 
 Each LLR is the product x of the term and the layer's 16-bit unsigned SINR scale, divided by 4,096, rounded to an integer and saturated to -127 to +127.
 A positive LLR favours bit 0.
-Release 1.1 rounds to nearest with ties away from zero:
+Release 1.1 and later releases round to nearest with ties away from zero:
 
 .. math::
 
@@ -120,7 +126,7 @@ where s is 1 when x is negative and 0 otherwise.
 The rule is odd (LLR(-x) = -LLR(x)), so the descrambler's negation and the rounding can be applied in either order.
 Release 1.0 shifts x right by 12 (arithmetic, rounding down) before the saturation.
 Its mean error is half an LSB toward negative values, so every LLR leans toward bit 1, and the descrambler turns this lean into noise that follows the scrambling sequence.
-The rounding is the only difference between the releases.
+The rounding is the only difference between releases 1.0 and 1.1.
 Latency, throughput, the saturation range and the order of the LLRs are the same in both.
 
 ============  ===========  ===========
@@ -194,7 +200,7 @@ A slot of weights does not fit twice, so the SRAM holds one slot.
 ================================  ==========================================================
 Event                             Action
 ================================  ==========================================================
-Load with ``wl_first`` = 1        Held at the port while the carrier's slot is open.
+Load with ``wl_first`` = 1        Held in the port register while the carrier's slot is open.
                                   Otherwise the row bits are cleared, the slot opens and
                                   the row is written.
 Load with ``wl_first`` = 0        Written while the slot is open.
@@ -240,6 +246,8 @@ headroom            0 while Y has a filling block, otherwise 40 less the pages o
 ==================  ===========================================================================
 
 X is admitted when need is at most unreserved plus the draining credit and, while the headroom is above 0, need plus headroom is at most unreserved.
+X takes the last free descriptor only while Y has a filling block or a complete block that waits behind the drain.
+A block is admitted only after two core cycles without an admission, completion, drop or release of either carrier, so blocks of fewer than eight layer-symbols can hold their carrier below the rate.
 A filling block takes a free page only while the free pages exceed what the other carrier's filling block has reserved and not taken.
 When both carriers want admission in one core cycle, carrier A is admitted first and B against what is left.
 
@@ -340,7 +348,8 @@ Carrier soft reset (A or B)     That carrier's FIFO (both sides), pipeline, stag
 
 A carrier reset is generated in core from the synchronized ``SOFT_RESET`` bit.
 It lasts 12 core cycles, during which the carrier gate is open, and clears both sides of the carrier's FIFOs in the same core cycle.
-The carrier's ``re_x_ready`` is low during its reset, and after it the write side discards REs until the next first-of-slot.
+The carrier's ``re_x_ready`` is low during the carrier's soft reset and for one core cycle after it, 13 core cycles in all.
+After the reset the write side discards REs until the next first-of-slot.
 
 Test
 ----
@@ -378,7 +387,7 @@ Budgets
 -------
 
 The core period is 909 ps with 27.3 ps setup uncertainty and 5% OCV.
-The SRAM read takes 218 ps, or 240 ps with the 10% derate of its typical-only view, which leaves about 590 ps for the bank select and the wire to the east register.
+The SRAM read takes 218 ps, or 240 ps with the 10% derate of its typical-only view (which also raises its setup and hold times by 10%), which leaves about 590 ps for the bank select and the wire to the east register.
 The RE and weight inputs are registered near their pins, leaving about 500 ps and 410 ps after the input delay.
 ``dq_ready`` reaches the output register's enable with about 450 ps after its 410 ps input delay.
 
@@ -390,7 +399,8 @@ SLVT share            at most 28% of cells                           own script
 Insertion delay       core 350 ps, carA and carB 420 ps              own script
 Skew                  80 ps in each domain and at crossings          own script
 IR drop               3% per rail, 2.0 mW added to every macro       signoff ir
-Throughput            1.0 layer-symbol per carrier cycle each        bench figures demap_rate_a and _b
+Throughput            1.0 layer-symbol per carrier cycle each with   bench figures demap_rate_a and _b
+                      code blocks of eight layer-symbols or more
 Signal layers         M1 to M7                                       signoff routing
 ====================  =============================================  =======================================
 
@@ -470,7 +480,7 @@ Ports by unit
 ~~~~~~~~~~~~~
 
 - kd_clock_reset: in clk_core, rst_core_n, test_mode, act_a, act_b, srst_req_a, srst_req_b; out rst_core, car_rst_a, car_rst_b, car_rst_next_a, car_rst_next_b (the D inputs of the car_rst_x registers: the values car_rst_x takes at the next core edge), clk_car_a, clk_car_b, srst_ack_a, srst_ack_b, active_a, active_b.
-- kd_re_fifo (u_re_fifo_a/_b): in clk_core, clk_car, car_rst, car_rst_next (car_rst_next_x, which loads the re_ready register low one core cycle ahead of car_rst, so that re_ready is low in every core cycle of car_rst), re_valid, re_data[79:0]; out re_ready; out fifo_valid, fifo_data[79:0]; in fifo_ready (carrier side, pop); out not_empty (core), last_written (core pulse: an entry with bit 79 was written), last_dropped (core pulse: a last-of-slot RE was discarded at the write side).
+- kd_re_fifo (u_re_fifo_a/_b): in clk_core, clk_car, rst_core, car_rst, car_rst_next (car_rst_next_x, which loads the re_ready register low one core cycle ahead of car_rst, so that re_ready is low in every core cycle of car_rst), re_valid, re_data[79:0]; out re_ready; out fifo_valid, fifo_data[79:0]; in fifo_ready (carrier side, pop); out not_empty (core), last_written (core pulse: an entry with bit 79 was written), last_dropped (core pulse: a last-of-slot RE of a slot that a carrier reset interrupted was discarded at the write side).
 - kd_weight_ctrl (u_weight_ctrl): in clk_core, rst_core, car_rst_a, car_rst_b, wl_valid, wl_carrier, wl_first, wl_addr[7:0], wl_data[127:0]; out wl_ready; per carrier x: in wt_x_req (toggle), wt_x_row[7:0] (held), wt_x_pass (toggle); out wt_x_ack (toggle), wt_x_data[127:0] (held); in last_written_x, last_dropped_x; out slot_open_x. Contains u_weight_a and u_weight_b (kd_sram_256x128).
 - kd_equalizer (u_equalizer_a/_b, carrier clock): in clk_car, car_rst, fifo_valid, fifo_data[79:0]; out fifo_ready; in cfg_qm[1:0], cfg_layers, cfg_cinit[30:0], cfg_cb_count[6:0], cfg_e_small[13:0], cfg_e_large[13:0], cfg_n_small[6:0] (committed set, core registers); out set0_qm[1:0], set0_layers, set0_cinit[30:0], set0_cb_count[6:0], set0_e_small[13:0], set0_e_large[13:0], set0_n_small[6:0] and the same set1_*; out wt_req, wt_row[7:0], wt_pass; in wt_ack, wt_data[127:0]; in down_holds[1:0] (bit p: a later stage still holds an item or an unfinished block of slot parity p); out eq_valid, eq_sym, eq_first, eq_end, eq_parity, eq_i[15:0], eq_q[15:0], eq_scale[15:0]; in eq_ready; out busy.
 - kd_demapper (u_demapper_a/_b): in clk_car, car_rst, eq_valid, eq_sym, eq_first, eq_end, eq_parity, eq_i[15:0], eq_q[15:0], eq_scale[15:0], set0_qm[1:0], set1_qm[1:0]; out eq_ready; out dm_valid, dm_sym, dm_first, dm_end, dm_parity, dm_llr[63:0] (LLR i in bits 8i+7:8i, lanes >= Qm zero); in dm_ready; out holds[1:0], busy.
