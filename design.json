@@ -73,11 +73,7 @@
       "+test=slot_edges",
       "+test=saturation",
       "+test=pages",
-      "+test=apb",
-      "+test=stray_last_a",
-      "+test=stray_last_b",
-      "+test=desc_stall_a",
-      "+test=desc_stall_b"
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -257,6 +257,13 @@ class Run:
         self.end_checks(**checks)
         self.op(END, 0, 0, 0, "end")
 
+    # the blocks so far out and the counters read, for a case that goes on
+    def settle(self):
+        for carrier in (0, 1):
+            self.wait_blocks(carrier, len(self.results(carrier)[0]))
+        self.wait_core(64)
+        self.end_checks()
+
     def end_checks(self, blocks=True, errors=True, status=True):
         for carrier in (0, 1):
             found, last = self.results(carrier)
@@ -598,6 +605,11 @@ def reset_soft():
     run.apb_read(STATUS, 128, 0x7FFF)
     run.re_limit(0, plans[0][6].end)
     run.re_limit(1, plans[1][4].end)
+    run.settle()
+
+    # stray last-of-slot REs after resets between slots, and a reset inside a slot
+    stray_last(run, 0, ("open", "closed", "early"))
+    stray_last(run, 1, ("closed", "early", "open"))
     run.finish()
     return run
 
@@ -1179,6 +1191,11 @@ def pages():
     run.wait_re(1, previous.end)
     run.wait_core(3000)
     run.dq_mode(0)
+    run.settle()
+
+    # a carrier with blocks waiting leaves the last descriptor to the other, both ways round
+    desc_stall(run, 0)
+    desc_stall(run, 1)
     run.finish()
     return run
 
@@ -1333,8 +1350,7 @@ def demap_slot(run, carrier, spec):
 # each order names a slot that follows a soft reset between slots and then a stray last-of-slot RE.
 # The reset comes once the slot's rows are taken (open) or ahead of them (closed), and early also
 # sends the stray ahead of the rows
-def stray_last(carrier, orders):
-    run = Run(f"stray_last_{'ab'[carrier]}", 121 + carrier)
+def stray_last(run, carrier, orders):
     rng = run.rng
     config = make_config(rng, 1, 2, 2, 1, 960, 1024)
     run.configure(carrier, config)
@@ -1370,24 +1386,23 @@ def stray_last(carrier, orders):
     run.wl_limit(len(run.loads))
     soft_reset_in_slot(run, carrier, plan, 100, len(run.slots[carrier]) - 1, after.end)
     run.wait_blocks(carrier, len(run.results(carrier)[0]), slot_limit(carrier, config) * 2)
-    run.finish()
-    return run
 
 
-def desc_stall(small):
+def desc_stall(run, small):
     large = 1 - small
-    run = Run(f"desc_stall_{'ab'[small]}", 131 + small)
     rng = run.rng
     configs = [None, None]
-    configs[small] = make_config(rng, 0, 1, 127, 0, 256, 256)
-    configs[large] = make_config(rng, 0, 1, 1, 0, 10240, 10240)
-    specs = [make_spec(run, carrier, configs[carrier]) for carrier in (0, 1)]
+    # 256QAM keeps the large block of 40 pages short in layer-symbols
+    configs[small] = make_config(rng, 0, 1, 7, 0, 256, 256)
+    configs[large] = make_config(rng, 3, 1, 1, 0, 10240, 10240)
+    specs = [make_spec(run, carrier, configs[carrier], prb_first=rng.randrange(100), symbol=rng.randrange(14))
+             for carrier in (0, 1)]
     for carrier in (0, 1):
         run.configure(carrier, configs[carrier])
         run.commit(carrier)
         run.load(carrier, specs[carrier].weights)
     run.wl_limit(len(run.loads))
-    run.wait_wl(len(run.loads))
+    run.wait_wl(len(run.loads), 4000)
 
     # small blocks with dq_ready low until their carrier stops
     run.dq_mode(2)
@@ -1403,16 +1418,23 @@ def desc_stall(small):
     run.apb_poll(STATUS, 4 << 12, 7 << 12)
     pages = math.ceil(configs[large].e_large / 256)
     run.apb_read(STATUS, 4 << 12 | 128 - 3 - pages, 0x70FF)
+
+    # with B's first block in descriptor 3 ahead of the drain and its others behind, A's next block
+    # waits for a descriptor and must take 3 once that block has left
+    if large == 0:
+        spec = make_spec(run, 0, configs[0], prb_first=rng.randrange(100), symbol=rng.randrange(14))
+        load_rows(run, 0, spec)
+        plan = run.add_slot(0, spec.words, spec.weights)
+        run.re_limit(0, plan.end)
+        run.stall(0, 400, 8000)
+
     run.dq_mode(0)
-    run.finish()
-    return run
+    for carrier in (0, 1):
+        run.wait_blocks(carrier, len(run.results(carrier)[0]), 4 * slot_limit(carrier, configs[carrier]))
 
 
 CASE_LIST = [workload, backpressure, reset_core, reset_soft, deinterleave, weights_case, config_case, slot_edges,
-             saturation, pages, apb,
-             functools.partial(stray_last, 0, ("open", "closed", "early")),
-             functools.partial(stray_last, 1, ("closed", "early", "open")),
-             functools.partial(desc_stall, 0), functools.partial(desc_stall, 1)]
+             saturation, pages, apb]
 
 
 def main():
