@@ -179,7 +179,7 @@ ci-placed:
 ci-model:
 	python3 model/test_model.py
 
-# the staging unit's busy term that no test can reach (mutant 26 of the rounding ECO's draw)
+# the staging unit's busy term that no test can reach (mutant 26 of the sign-off's draw)
 ci-proof:
 	tests/cases/stash_proof/prove.sh . $(CI_OUT)/stash_proof
 
