@@ -1,11 +1,12 @@
 kahala-demap integration
 ========================
 
-``kahala_demap`` is integrated as a hardened partition of the modem, from the database of run r15.
+``kahala_demap`` is integrated as a hardened partition of the modem, from the database of run r18 (release 1.2).
 The top places it from its abstract, times it from its Liberty views, balances its own clock tree to the block's insertion delays and joins the block's supply pins on M9.
 ``make views`` writes the views from the routed database, and ``make check-views`` holds the timing views to flat timing of the block's netlist and parasitics.
-Every figure below was measured on the database of run r15 unless a line says otherwise.
-Sign-off passed on that database, with setup at SS +0.95 ps and hold at FF +6.6 ps, and no pin over its slew or capacitance limit at any corner.
+The port budgets and their margins hold for the views of run r18, against which they were checked.
+The other figures, the tables of Timing views against flat timing among them, were measured on the database of run r15 (release 1.0), whose outline, pins, macros and power grid release 1.2 keeps, unless a line says otherwise.
+Sign-off passed on run r18's database, with setup at SS +0.49 ps and hold at FF +5.15 ps, and no pin over its slew or capacitance limit at any corner.
 Figures that rest on the typical-only Liberty of the ``fakeram_256x128`` macros are marked as estimates.
 
 Views
@@ -174,10 +175,10 @@ Port budgets
 Ports                                                 Input   Output  Clock  Margin
 ====================================================  ======  ======  =====  ======
 ``re_a_*``, ``re_b_*``, ``rst_core_n``                360 ps  360 ps  core   26 ps
-``wl_*``                                              450 ps  450 ps  core   28 ps
+``wl_*``                                              450 ps  450 ps  core   30 ps
 ``dq_*``                                              410 ps  410 ps  core   33 ps
 ``apb_*``                                             4 ns    4 ns    pclk   48 ps
-``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``    30%     30%     core   29 ps
+``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``    30%     30%     core   31 ps
 ``scan_in[15]``, ``scan_out[15]``                     30%     30%     pclk   16 ps
 ====================================================  ======  ======  =====  ======
 
@@ -189,10 +190,9 @@ In shift mode every core-side port has 30% of the 10 ns scan period.
 The margin stands in for the block's on-chip variation, which the views do not carry.
 The top adds it to the setup and the hold time of every input that it times through a view, and at every output it adds it to the clock-to-output time for setup and takes it off for hold.
 Each margin covers the largest amount by which a port of its row reads better through the view than in flat timing with the block's derates (5% on cells and nets, 10% on the macros), over setup and hold at SS and FF in both modes, rounded up to the next ps.
-The views run of release 1.0.1 on the database of run r15 measured them (see Timing views against flat timing).
-The APB row's margin was 46 ps up to release 1.0.1 and is 48 ps from release 1.1 on.
-Release 1.1's views (run e05) read 47.4 ps of input setup at ``apb_paddr[3]`` at SS in both modes, because the rounding patch's new wires run beside that port's 139 um route on M5 and raise its coupling capacitance from 9.2 to 13.5 fF.
-Every other row of release 1.1 stays within its margin, and release 1.0's views are within the new one.
+The views of release 1.2 (run r18) were measured against them (see Timing views against flat timing), and no margin has been lowered since release 1.0.
+The APB row's margin is 48 ps from release 1.1 on (46 ps before), because release 1.1's views read 47.4 ps of input setup at ``apb_paddr[3]`` at SS, where the rounding patch's new wires raise that port's coupling capacitance from 9.2 to 13.5 fF.
+The weight row's margin is 30 ps from release 1.2 on (28 ps before), because release 1.2's views read 30.0 ps of input setup at ``wl_carrier`` at SS in functional mode.
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +353,7 @@ Known limits
 - The views carry no derate, since ``write_timing_model`` sets derates aside. The top adds the margin column of the port budget table instead, which was measured against a view timed without derates and covers SS and FF only.
 - The views hold no arc to a clock generated inside the block (carA, carB).
 - The typical-corner views and the hand-off SDC are written but not compared with flat timing, which ``make check-views`` does at SS and FF only.
-- The views describe release 1.0.1, whose database is release 1.0's. Release 1.1's change of the LLR rounding is not signed off, and no view of it is delivered.
-- The SRAMs have a typical view only. The insertion at the macro clock pins and the power and drop figures are estimates, and so is sign-off's worst hold path (+6.6 ps at FF), which ends at a data pin of ``u_bank_ctrl.u_bank_0``. No data path from an input or to an output ends or starts at a macro pin, so the timing views do not rest on the macros' view.
+- The views describe release 1.2 (run r18). Release 1.1's views are written from its ECO database at commit 02a7f67 by ``make views-llr``.
+- The SRAMs have a typical view only. The insertion at the macro clock pins and the power and drop figures are estimates, and so are sign-off's hold paths to the macros, the worst of which (+7.1 ps at FF in run r18) ends at a data pin of ``u_bank_ctrl.u_bank_0``. No data path from an input or to an output ends or starts at a macro pin, so the timing views do not rest on the macros' view.
 - The drop figures assume ideal sources on the block's M9 pins.
 - Reset pulses shorter than those of the bench are not tested.

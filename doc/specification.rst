@@ -410,48 +410,48 @@ The figure is the count of layer-symbols accepted after the window's first RE, d
 Size
 ----
 
-The final database of run r15 holds 124,173 logic cells, 20,727 of them registers, and ten tie cells, with ``EQ_CMULT`` = 2, the lowest value that meets the throughput.
+The final database of run r18 (release 1.2) holds 125,217 logic cells, 20,727 of them registers, and ten tie cells, with ``EQ_CMULT`` = 2, the lowest value that meets the throughput.
 The requirements estimated the block at about 50,000 cells.
-The staging units, the bank controller, the equalizers and the demappers hold seven tenths of the logic cells, and the cells that the flow inserted (clock gate copies, clock tree, balance, hold, port and repair buffers, and scan output gates) are 18,430 of them.
+The staging units, the bank controller, the equalizers and the demappers hold seven tenths of the logic cells, and the cells that the flow inserted (clock gate copies, clock tree, balance, hold, port and repair buffers, and scan output gates) are 18,657 of them.
 
 =========================  ===========  =========
 Unit                             Cells  Registers
 =========================  ===========  =========
-u_apb_regs                       1,790        480
-u_bank_ctrl                     17,630      3,945
-u_cb_arbiter                       183         15
-u_clock_reset                       69         18
-u_demapper_a                     6,841        381
-u_demapper_b                     6,651        381
-u_descrambler_a                  1,549        201
-u_descrambler_b                  1,569        201
-u_drain                          6,198      1,222
-u_equalizer_a                   12,099        864
-u_equalizer_b                   12,122        864
-u_re_fifo_a                      1,738        766
-u_re_fifo_b                      1,719        766
-u_staging_a                     16,255      4,885
-u_staging_b                     16,258      4,885
-u_weight_ctrl                    3,015        853
-shared                              57          0
-clock gate copies                3,594          0
-clock tree buffers                 729          0
-clock balance buffers              966          0
+u_apb_regs                       1,776        480
+u_bank_ctrl                     17,652      3,947
+u_cb_arbiter                       180         15
+u_clock_reset                       67         18
+u_demapper_a                     7,321        381
+u_demapper_b                     7,310        381
+u_descrambler_a                  1,550        201
+u_descrambler_b                  1,558        201
+u_drain                          6,249      1,222
+u_equalizer_a                   11,963        864
+u_equalizer_b                   12,095        864
+u_re_fifo_a                      1,830        766
+u_re_fifo_b                      1,769        766
+u_staging_a                     16,384      4,885
+u_staging_b                     16,009      4,885
+u_weight_ctrl                    2,791        851
+shared                              56          0
+clock gate copies                4,212          0
+clock tree buffers                 789          0
+clock balance buffers              814          0
 scan output gates                   16          0
-port buffers                       540          0
-hold buffers                     5,566          0
-repair buffers and clones        7,019          0
-Logic cells, total             124,173     20,727
+port buffers                       557          0
+hold buffers                     5,260          0
+repair buffers and clones        7,009          0
+Logic cells, total             125,217     20,727
 tie cells                           10          0
-Cells, total                   124,183     20,727
+Cells, total                   125,227     20,727
 =========================  ===========  =========
 
 Registers are counted in the unit that their names carry, and cells that the flow inserted are counted by kind in rows of their own.
 A combinational cell is counted in the unit that owns most of the register and macro inputs that it reaches before the first register or macro (or, when it reaches only output ports, most of the registers that drive it), and in the shared row on a tie or when it reaches neither.
-The cell total equals the placed cell count of run r15's sign-off (124,183).
-Taps (7,975), fill (74,224) and decap (91,578) are placed as well but are not counted, because the netlist leaves them out, and the ten macros (eight in ``u_bank_ctrl``, two in ``u_weight_ctrl``) are not cells of the table.
-Synthesis of the same run gave 114,420 cells.
-The table is written by ``scripts/report_units.py`` from the netlist that ``make views`` writes from run r15's final database (``6_final.odb``), and the counts of taps, fill and decap are those of ``scripts/report_cells.tcl`` on that database.
+The cell total equals the placed cell count of run r18's sign-off (125,227).
+Taps (7,975), fill (74,524) and decap (90,477) are placed as well but are not counted, because the netlist leaves them out, and the ten macros (eight in ``u_bank_ctrl``, two in ``u_weight_ctrl``) are not cells of the table.
+Synthesis of the same run gave 115,474 cells.
+The table is written by ``scripts/report_units.py`` from the netlist that ``make views`` writes from run r18's final database (``6_final.odb``), and the counts of taps, fill and decap are those of ``scripts/report_cells.tcl`` on that database.
 
 Unit interfaces
 ---------------
