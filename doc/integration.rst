@@ -97,6 +97,10 @@ shift, FF      128,273  85,037              -1.441 ps, setup (``re_a_data[79]``)
 =============  =======  ==================  ==================================================  =========  ======
 
 The slacks that differ are those of paths from or to a port, whose budgets count from the reference registers, so in shift mode they include the scan enable of every register.
+
+On run r18's database the hand-off SDC refers the budgets to ``u_bank_ctrl.u_carrier_a.second_word[10]$_DFFE_PP_/CLK`` (core), ``u_descrambler_b.out_llr_q[33]$_SDFFCE_PN0P_/CLK`` (scan) and ``u_apb_regs.apb_prdata[30]$_SDFFE_PP0P_/CLK`` (pclk).
+The check passes at FF (at most 0.41 ps between the registers) and fails at SS, where the core register's early arrival is 2.104 ps before that of sign-off's SS pick in functional mode and the scan register's late arrival 2.890 ps after it in shift mode.
+At SS, slacks that count from a core or scan port budget can therefore differ from sign-off's by up to that much, and the rejection of the moved ``wl_ready`` budget below stops at the same limit before it compares slacks.
 The pclk register is the same as sign-off's at FF and 0.026 ps apart at SS.
 
 The check rejects a hand-off SDC whose ``wl_ready`` output budget is moved from 450 to 460 ps (functional mode, SS), on that one slack:

@@ -105,3 +105,21 @@ The release run, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`` on the 
 
 The worst hold path at FF (+5.15 ps) ends at ``u_bank_ctrl.map_page[512]``, and the worst to a macro pin (+7.1 ps) at a data pin of ``u_bank_ctrl.u_bank_0``.
 The own scripts, run by ``make signoff`` beside it, passed: clock insertion and skew (core 282.7 to 325.5 ps, carA 285.8 to 347.8 ps, carB 283.2 to 330.2 ps, worst of 14,820 crossing pairs 51.0 ps), cells (16.52% SLVT), the four-state reset and all 16 scan chains.
+
+Views
+-----
+
+``make views`` wrote the views from the final database. The first ``make check-views`` failed on two margins of the port budget table, which are measured and rounded up: ``wl_carrier`` read 30.00 ps of input setup against the weight row's 28 ps (func, SS) and ``scan_en`` 30.16 ps against the scan row's 29 ps (shift, SS). With 30 and 31 ps the views pass their comparison with flat timing in both modes at SS and FF, the abstract check passes and the wrong views are rejected.
+
+The hand-off SDC check fails at SS and passes at FF::
+
+    FIGURE handoff_reference_core_early_func_SS_ps -2.104 (u_bank_ctrl.u_carrier_a.second_word[10]$_DFFE_PP_/CLK against u_weight_ctrl.u_rows_a.row_valid_q[32]$_SDFF_PP0_/CLK)
+    FAIL check_handoff_sdc: the reference registers differ by 2.104 ps in clock arrival, more than 2.0 ps, in func at SS
+    FIGURE handoff_reference_scan_late_shift_SS_ps 2.890 (u_descrambler_b.out_llr_q[33]$_SDFFCE_PN0P_/CLK against u_bank_ctrl.u_carrier_b.page_mask[23]$_SDFF_PP0_/CLK)
+    FAIL check_handoff_sdc: the reference registers differ by 2.890 ps in clock arrival, more than 2.0 ps, in shift at SS
+    PASS check_handoff_sdc func FF: 86787 slacks within 0.408 ps of the project's SDC
+    PASS check_handoff_sdc shift FF: 128273 slacks within 0.303 ps of the project's SDC
+
+The hand-off SDC's reference registers are the ones that ``at_mean_arrival`` picks over all three corners at once, and on this database they lie up to 2.9 ps from sign-off's SS pick. The rejection of a moved ``wl_ready`` budget stops at the same limit before it compares slacks. Neither is mended in this run.
+
+CI on a clean clone of commit d44d822 (``.ci/run``, empty environment) passed 5 of 5 in 660 s.
