@@ -97,13 +97,13 @@ shift, FF      128,273  85,037              -1.441 ps, setup (``re_a_data[79]``)
 =============  =======  ==================  ==================================================  =========  ======
 
 The slacks that differ are those of paths from or to a port, whose budgets count from the reference registers, so in shift mode they include the scan enable of every register.
+The pclk register is the same as sign-off's at FF and 0.026 ps apart at SS.
 
 On run r18's database the hand-off SDC refers the budgets to ``u_bank_ctrl.u_carrier_a.second_word[10]$_DFFE_PP_/CLK`` (core), ``u_descrambler_b.out_llr_q[33]$_SDFFCE_PN0P_/CLK`` (scan) and ``u_apb_regs.apb_prdata[30]$_SDFFE_PP0P_/CLK`` (pclk).
 The check passes at FF (at most 0.41 ps between the registers) and fails at SS, where the core register's early arrival is 2.104 ps before that of sign-off's SS pick in functional mode and the scan register's late arrival 2.890 ps after it in shift mode.
 At SS, slacks that count from a core or scan port budget can therefore differ from sign-off's by up to that much, and the rejection of the moved ``wl_ready`` budget below stops at the same limit before it compares slacks.
-The pclk register is the same as sign-off's at FF and 0.026 ps apart at SS.
 
-The check rejects a hand-off SDC whose ``wl_ready`` output budget is moved from 450 to 460 ps (functional mode, SS), on that one slack:
+On run r15's database the check rejected a hand-off SDC whose ``wl_ready`` output budget is moved from 450 to 460 ps (functional mode, SS), on that one slack:
 
 .. code-block:: text
 
@@ -196,7 +196,7 @@ The top adds it to the setup and the hold time of every input that it times thro
 Each margin covers the largest amount by which a port of its row reads better through the view than in flat timing with the block's derates (5% on cells and nets, 10% on the macros), over setup and hold at SS and FF in both modes, rounded up to the next ps.
 The views of release 1.2 (run r18) were measured against them (see Timing views against flat timing), and no margin has been lowered since release 1.0.
 The APB row's margin is 48 ps from release 1.1 on (46 ps before), because release 1.1's views read 47.4 ps of input setup at ``apb_paddr[3]`` at SS, where the rounding patch's new wires raise that port's coupling capacitance from 9.2 to 13.5 fF.
-The weight row's margin is 30 ps from release 1.2 on (28 ps before), because release 1.2's views read 30.0 ps of input setup at ``wl_carrier`` at SS in functional mode.
+The weight and scan rows' margins are 30 and 31 ps from release 1.2 on (28 and 29 ps before), because release 1.2's views read 30.0 ps of input setup at ``wl_carrier`` at SS in functional mode and 30.16 ps at ``scan_en`` at SS in shift mode.
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
