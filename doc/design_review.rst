@@ -58,7 +58,7 @@ A finding whose test has not run yet says so in the last column.
      - A flop divider puts about 170 ps ahead of the carrier tree, so the carrier tree lands at 435 to 465 ps, over the 420 ps cap and 135 to 165 ps from the core tree at crossings.
      - serious
      - Carrier clocks are core-tree branches behind one clock gate each, enabled every second or fourth core cycle.
-     - ``scripts/report_clocks.tcl`` after the tree. With the own clock script (run r08, placement parasitics) carA reaches 315 to 375 ps and carB 316 to 385 ps, means 17 and 23 ps above the core mean of 326 ps, and no crossing pair differs by more than 80 ps (worst 70 ps). The stock trees of runs r03 and r05 missed every cap. On the final database of run r15, with its extracted parasitics, carA reaches 283 to 340 ps and carB 287 to 347 ps against a core of 285 to 323 ps, and the worst of 14,824 crossing pairs differs by 51.3 ps.
+     - ``scripts/report_clocks.tcl`` after the tree. With the own clock script (run r08, placement parasitics) carA reaches 315 to 375 ps and carB 316 to 385 ps, means 17 and 23 ps above the core mean of 326 ps, and no crossing pair differs by more than 80 ps (worst 70 ps). The stock trees of runs r03 and r05 missed every cap. On the final database of run r15, with its extracted parasitics, carA reaches 283 to 340 ps and carB 287 to 347 ps against a core of 285 to 323 ps, and the worst of 14,824 crossing pairs differs by 51.3 ps. Bench runs ``deinterleave`` and ``config`` check that a carrier in a one-layer slot takes an RE on every carrier cycle, every 2 core cycles for A and 4 for B, which fails when carA's gate passes two neighbouring core edges.
    * - DR10
      - The SRAM Liberty gives 1.345 pJ a clock edge, so ten ungated macros on core draw about 27 mW against 17.6 mW, before the 2.0 mW per macro that sign-off adds.
      - moderate

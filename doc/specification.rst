@@ -406,6 +406,7 @@ Signal layers         M1 to M7                                       signoff rou
 
 The bench measures each carrier's rate at its RE input while the FIFO is full, where an RE is accepted exactly when the equalizer takes one.
 The figure is the count of layer-symbols accepted after the window's first RE, divided by the carrier cycles elapsed, printed with six decimals and rounded down.
+An even rate over a window does not show that the carrier's edges are evenly spaced, so in the longest one-layer slot of each carrier in the runs ``deinterleave`` and ``config`` the bench also checks that the REs from the slot's 65th to its last are taken exactly one carrier cycle apart (doc/interface.rst, RE input).
 
 Size
 ----

@@ -25,6 +25,7 @@ module kahala_demap_tb;
     localparam int RESET_LOADS = 8'h42;
     localparam int NO_GAP      = 8'h43;
     localparam int STALL       = 8'h44;
+    localparam int STEADY      = 8'h45;
     localparam int SIZE        = 8'h70;
     localparam int END         = 8'h7F;
 
@@ -207,6 +208,12 @@ module kahala_demap_tb;
     longint rate_t0 [2];
     longint rate_t1 [2];
     bit     rate_starved [2];
+
+    bit     steady_armed [2];
+    int     steady_first [2];
+    int     steady_last [2];
+    int     steady_spacing [2];
+    longint steady_previous [2];
 
     int  hold_load [MAX_HOLDS];
     int  hold_carrier [MAX_HOLDS];
@@ -453,6 +460,17 @@ module kahala_demap_tb;
             if (index == rate_end[carrier])
                 rate_t1[carrier] = cycle;
         end
+
+        // the carrier clock's edges are evenly spaced, so a full FIFO takes REs at an even pace
+        if (steady_armed[carrier] && index >= steady_first[carrier] && index <= steady_last[carrier]) begin
+            if (index > steady_first[carrier] && cycle - steady_previous[carrier] != steady_spacing[carrier])
+                fail($sformatf("RE %0d of %s was taken %0d core cycles after the one before, not %0d (steady window from RE %0d)",
+                               index, carrier_name(carrier), cycle - steady_previous[carrier], steady_spacing[carrier],
+                               steady_first[carrier]));
+            steady_previous[carrier] = cycle;
+            if (index == steady_last[carrier])
+                steady_armed[carrier] = 1'b0;
+        end
     endtask
 
     task automatic accept_load(int index);
@@ -574,6 +592,8 @@ module kahala_demap_tb;
                 gap_seen[c] = 1'b1;
             if (rate_armed[c] && rate_t0[c] >= 0 && rate_t1[c] < 0 && !re_offer[c])
                 rate_starved[c] = 1'b1;
+            if (steady_armed[c] && re_count[c] > steady_first[c] && !re_offer[c])
+                fail($sformatf("the RE input of %s was not offered on every cycle of the steady window", carrier_name(c)));
         end
         re_a_valid = re_offer[0];
         re_a_data = re_offer[0] ? re_word(0, re_count[0]) : noise80();
@@ -799,6 +819,9 @@ module kahala_demap_tb;
                 if (rate > 1000000)
                     fail($sformatf("carrier %s demaps more than one layer-symbol per carrier cycle", carrier_name(c)));
             end
+        for (int c = 0; c < 2; c++)
+            if (steady_armed[c])
+                fail($sformatf("steady window of %s never closed", carrier_name(c)));
         $display("FIGURE cycles %0d", cycle - release_cycle);
         $display("blocks %0d of A and %0d of B, beats %0d and %0d", received_blocks[0], received_blocks[1],
                  received_beats[0], received_beats[1]);
@@ -911,6 +934,15 @@ module kahala_demap_tb;
             end
             NO_GAP: gap_index[a] = int'(b);
             STALL: wait_stall(a, int'(b), int'(c));
+            STEADY: begin
+                if (steady_armed[a & 1])
+                    fail($sformatf("a steady window of %s opens inside another", carrier_name(a & 1)));
+                steady_armed[a & 1] = 1'b1;
+                steady_spacing[a & 1] = a >> 1;
+                steady_first[a & 1] = int'(b);
+                steady_last[a & 1] = int'(c);
+                steady_previous[a & 1] = -1;
+            end
             END: finish_run();
             default: fail($sformatf("unknown script operation 0x%02x at line %0d", op, position));
         endcase
@@ -956,6 +988,11 @@ module kahala_demap_tb;
             rate_t0[c] = -1;
             rate_t1[c] = -1;
             rate_starved[c] = 1'b0;
+            steady_armed[c] = 1'b0;
+            steady_first[c] = 0;
+            steady_last[c] = 0;
+            steady_spacing[c] = 0;
+            steady_previous[c] = -1;
             gap_index[c] = -1;
             gap_seen[c] = 1'b0;
         end

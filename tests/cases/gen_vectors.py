@@ -36,6 +36,7 @@ HOLD_CHECK = 0x41
 RESET_LOADS = 0x42
 NO_GAP = 0x43
 STALL = 0x44
+STEADY = 0x45
 SIZE = 0x70
 END = 0x7F
 
@@ -54,6 +55,7 @@ ID_VALUE = 0x4B440100
 
 PRBS = (273, 270)
 ROWS = (137, 135)
+CARRIER_CYCLE = (2, 4)
 CARRIER_NAME = "AB"
 SHADOW_RESET = SlotConfig(qm=0, layers=1, c_init=0, cb_count=0, e_small=0, e_large=0, n_small=0)
 
@@ -148,6 +150,17 @@ class Run:
 
     def stall(self, carrier, cycles, limit):
         self.op(STALL, carrier, cycles, limit, f"RE input of {CARRIER_NAME[carrier]} stops for {cycles} core cycles within {limit}")
+
+    # from 64 REs into the slot to its last, with the FIFO full and nothing holding the equalizer, each RE
+    # must be taken one equalizer step after the one before. The window goes ahead of the whole script, since the
+    # bench finds it by RE index
+    def steady(self, carrier, plan):
+        spacing = plan.config.layers * CARRIER_CYCLE[carrier]
+        first = plan.start + 64
+        last = plan.end - 1
+        assert last - first >= 64, "slot too short for a steady window"
+        self.script.insert(0, (STEADY, carrier | spacing << 1, first, last,
+                               f"REs {first} to {last} of {CARRIER_NAME[carrier]} taken every {spacing} core cycles"))
 
     def wl_mode(self, mode, probability=256):
         self.op(WL_MODE, 0, mode, probability, "loads " + ("every cycle" if mode == 0 else "with gaps"))
@@ -437,6 +450,10 @@ def settled(plan, count=16):
         if data > count:
             return plan.start + k + 1
     raise ValueError("slot too short to commit behind it")
+
+
+def longest_single_layer(run, carrier):
+    return max((plan for plan in run.slots[carrier] if plan.config.layers == 1), key=lambda plan: plan.end - plan.start)
 
 
 def release(run, carrier, spec, previous=None):
@@ -861,6 +878,8 @@ def config_case():
     run.commit(0)
     plan = run.add_slot(0, specs_a[5].words, specs_a[5].weights)
     run.re_limit(0, plan.end)
+    for carrier in (0, 1):
+        run.steady(carrier, longest_single_layer(run, carrier))
     run.finish()
     return run
 
@@ -993,6 +1012,8 @@ def deinterleave():
         specs[carrier].append(make_spec(run, carrier, config, prb_first=rng.randrange(200), symbol=rng.randrange(14),
                                         full_scale_every=23))
     play(run, specs)
+    for carrier in (0, 1):
+        run.steady(carrier, longest_single_layer(run, carrier))
     run.finish()
     return run
 
