@@ -23,3 +23,4 @@ e03-llr-remap,2026-12-23,release 1.0 with eco/llr_rounding patches (2aa2028 and 
 e04-llr-held,2026-12-23,release 1.0 built from an empty build folder (4e7b8d8) with eco/llr_rounding patches of 2d7cc5c,ECO sign-off (SIGNOFF FAIL: one M2 short between a patch net and a held net in lvs and routing; record has no row),909,+0.95 (sign-off SS func),0,+6.6 (sign-off FF func),0,1 short (sign-off routing and lvs; router 0),125929,,e04_llr_held.rst
 e05-llr-release,2026-12-24,release 1.0 of run e04's build with eco/llr_rounding patches of 67b52e0,ECO sign-off (release run: SIGNOFF PASS; 30 checks),909,+0.95 (sign-off SS func),0,+6.6 (sign-off FF func),0,0 (sign-off routing and drc; router 0),125929,,e05_llr_release.rst
 r18-release-12,2026-12-24,cf3a6c5 (release 1.2; bench and documents to the release commit),sign-off (record run SIGNOFF PASS with 28 checks; release run SIGNOFF PASS with 29 checks),909,+0.49 (sign-off SS func),0,+5.15 (sign-off FF func),0,0 (sign-off drc; router 0 after the ECO route),125227,19133,r18_release_12.rst
+r19-release-rebuild,2026-12-26,cf3a6c5 (release 1.2) with the bench of c690791,sign-off (one make signoff into an empty build folder: release run SIGNOFF PASS with 29 checks),909,+0.49 (sign-off SS func),0,+5.15 (sign-off FF func),0,0 (sign-off drc; router 0 after the ECO route),125227,19133,r19_release_rebuild.rst
