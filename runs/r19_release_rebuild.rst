@@ -30,6 +30,7 @@ sign-off          33 min     29 checks at ``-j 10`` (28 min), then the own scrip
 ================  =========  ==========================================================
 
 The router's counts pass for pass are run r18's, and so is every figure below, so the rebuild repeated run r18's layout.
+No new picture was drawn; runs/route_r18_final.png stands for this layout too.
 Wall times come from the stage stamps, to the minute. The stages took less time than in run r18; the reason was not looked into.
 
 Result

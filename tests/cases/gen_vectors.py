@@ -151,16 +151,19 @@ class Run:
     def stall(self, carrier, cycles, limit):
         self.op(STALL, carrier, cycles, limit, f"RE input of {CARRIER_NAME[carrier]} stops for {cycles} core cycles within {limit}")
 
-    # from 64 REs into the slot to its last, with the FIFO full and nothing holding the equalizer, each RE
-    # must be taken one equalizer step after the one before. The window goes ahead of the whole script, since the
-    # bench finds it by RE index
-    def steady(self, carrier, plan):
-        spacing = plan.config.layers * CARRIER_CYCLE[carrier]
-        first = plan.start + 64
-        last = plan.end - 1
-        assert last - first >= 64, "slot too short for a steady window"
-        self.script.insert(0, (STEADY, carrier | spacing << 1, first, last,
-                               f"REs {first} to {last} of {CARRIER_NAME[carrier]} taken every {spacing} core cycles"))
+    # in the longest one-layer slot of each carrier, from its 65th RE to its last, with the FIFO full and nothing
+    # holding the equalizer, each RE must be taken one equalizer step after the one before. The windows go ahead
+    # of the whole script, since the bench finds them by RE index
+    def steady(self):
+        for carrier in (0, 1):
+            plan = max((plan for plan in self.slots[carrier] if plan.config.layers == 1),
+                       key=lambda plan: plan.end - plan.start)
+            spacing = plan.config.layers * CARRIER_CYCLE[carrier]
+            first = plan.start + 64
+            last = plan.end - 1
+            assert last - first >= 64, "slot too short for a steady window"
+            self.script.insert(0, (STEADY, carrier | spacing << 1, first, last,
+                                   f"REs {first} to {last} of {CARRIER_NAME[carrier]} taken every {spacing} core cycles"))
 
     def wl_mode(self, mode, probability=256):
         self.op(WL_MODE, 0, mode, probability, "loads " + ("every cycle" if mode == 0 else "with gaps"))
@@ -450,10 +453,6 @@ def settled(plan, count=16):
         if data > count:
             return plan.start + k + 1
     raise ValueError("slot too short to commit behind it")
-
-
-def longest_single_layer(run, carrier):
-    return max((plan for plan in run.slots[carrier] if plan.config.layers == 1), key=lambda plan: plan.end - plan.start)
 
 
 def release(run, carrier, spec, previous=None):
@@ -878,8 +877,7 @@ def config_case():
     run.commit(0)
     plan = run.add_slot(0, specs_a[5].words, specs_a[5].weights)
     run.re_limit(0, plan.end)
-    for carrier in (0, 1):
-        run.steady(carrier, longest_single_layer(run, carrier))
+    run.steady()
     run.finish()
     return run
 
@@ -1012,8 +1010,7 @@ def deinterleave():
         specs[carrier].append(make_spec(run, carrier, config, prb_first=rng.randrange(200), symbol=rng.randrange(14),
                                         full_scale_every=23))
     play(run, specs)
-    for carrier in (0, 1):
-        run.steady(carrier, longest_single_layer(run, carrier))
+    run.steady()
     run.finish()
     return run
 
