@@ -75,6 +75,7 @@ After ``rst_core_n``, which empties the weights, it has no effect.
 Once a carrier's FIFO is full, an RE is taken exactly when the carrier's equalizer takes one.
 The equalizer takes an RE on every carrier cycle in a one-layer slot and on every second carrier cycle in a two-layer slot, unless a later stage holds it (a weight row not yet loaded, no free page or block descriptor, or a stalled decoder queue).
 With REs of a slot offered on every core cycle and nothing holding the equalizer, carrier A therefore takes an RE exactly every 2 core cycles in a one-layer slot and every 4 in a two-layer slot, and carrier B every 4 and every 8.
+At ``EQ_CMULT`` = 1 (kahala-demap specification, Equalizer) the equalizer takes an RE half as often, so each of these spacings doubles.
 
 Weight load
 -----------
